@@ -1,0 +1,76 @@
+# =============================================================================
+# Makefile : gather load unit build, test and sign-off
+# =============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+FLOW_HOME    ?= /opt/orfs/flow
+THREADS      ?= 4
+PYTHON       ?= python3
+SIGNOFF      ?= signoff
+export FLOW_HOME THREADS
+
+.DEFAULT_GOAL := ci
+
+include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Function: testbenches, mutants, reference model, protocol models
+# -----------------------------------------------------------------------------
+
+.PHONY: bench bench-part bench-top mutants mutants-part mutants-top
+.PHONY: model model-check xcheck checks-selftest
+
+bench: bench-part bench-top
+
+bench-part:
+	$(SIGNOFF) run -j $(THREADS) signoff/glu_part.toml --only lock,design,bench --out build/signoff_run/glu_part_bench
+
+bench-top:
+	$(SIGNOFF) run -j $(THREADS) signoff/glu_top.toml --only lock,design,bench --out build/signoff_run/glu_top_bench
+
+mutants: mutants-part mutants-top
+
+mutants-part:
+	$(SIGNOFF) run -j $(THREADS) signoff/glu_part.toml --only mutants --out build/signoff_run/glu_part_mutants
+
+mutants-top:
+	$(SIGNOFF) run -j $(THREADS) signoff/glu_top.toml --only mutants --out build/signoff_run/glu_top_mutants
+
+model:
+	bash model/murphi/run.sh
+	bash model/murphi/run.sh --selftest
+
+model-check:
+	$(PYTHON) model/test_glu_model.py
+
+xcheck:
+	bash scripts/reset_xcheck.sh glu_part
+	bash scripts/reset_xcheck.sh glu_top
+
+# Own checks, each run once on a bad input that must fail
+checks-selftest:
+	bash scripts/reset_xcheck.sh --selftest
+	bash scripts/check_floorplan.sh --selftest
+
+# -----------------------------------------------------------------------------
+# Early sign-off on the placed partition and the synthesized top
+# -----------------------------------------------------------------------------
+
+.PHONY: early early-part early-top
+
+early: early-part early-top
+
+early-part: part-place
+	$(SIGNOFF) run -j $(THREADS) signoff/glu_part.toml --early build/glu_part/5_place.odb --out build/signoff_run/glu_part_early
+
+early-top: top-synth
+	$(SIGNOFF) run -j $(THREADS) signoff/glu_top.toml --early build/glu_top/1_synth.v --out build/signoff_run/glu_top_early
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+.PHONY: ci
+
+ci: model-check xcheck checks-selftest bench mutants part-place part-check early

@@ -1,0 +1,31 @@
+// =============================================================================
+// glu_reset_sync.sv : reset synchronizer, asynchronous assert
+// =============================================================================
+
+// The two stages are the only flops of the design with an asynchronous
+// reset. They are left out of scan, and in test mode the port drives the
+// output directly.
+
+module glu_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_n_out = test_mode ? rst_n_in : stage2;
+
+endmodule

@@ -1,0 +1,54 @@
+// =============================================================================
+// glu_rbuf_ram.sv : return buffer macro wrapper with BIST access
+// =============================================================================
+
+module glu_rbuf_ram (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        bist_active,
+
+  // Crossbar write and response read
+  input  logic        rd_en,
+  input  logic [5:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [5:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic [63:0] wr_mask,
+
+  // BIST side
+  input  logic        bist_rd_en,
+  input  logic [5:0]  bist_rd_addr,
+  input  logic        bist_wr_en,
+  input  logic [5:0]  bist_wr_addr,
+  input  logic [63:0] bist_wr_data
+);
+
+  logic        ren;
+  logic [5:0]  raddr;
+  logic        wen;
+  logic [5:0]  waddr;
+  logic [63:0] wdata;
+  logic [63:0] wmask;
+
+  // Source select, enables held off in shift
+  assign ren   = ~scan_en & (bist_active ? bist_rd_en : rd_en);
+  assign raddr = bist_active ? bist_rd_addr : rd_addr;
+  assign wen   = ~scan_en & (bist_active ? bist_wr_en : wr_en);
+  assign waddr = bist_active ? bist_wr_addr : wr_addr;
+  assign wdata = bist_active ? bist_wr_data : wr_data;
+  assign wmask = bist_active ? {64{1'b1}} : wr_mask;
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rd_data),
+    .wclk      (clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask)
+  );
+
+endmodule

@@ -1,0 +1,101 @@
+// =============================================================================
+// glu_coalescer.sv : warp to line request coalescer
+// =============================================================================
+
+module glu_coalescer
+  import glu_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // Request queue head
+  input  logic                     head_valid,
+  input  logic [LANES*ADDR_W-1:0]  head_addr,
+  input  logic [LANES-1:0]         head_mask,
+  input  logic [SLOT_W-1:0]        head_slot,
+  output logic                     head_pop,
+
+  // Warp slot state
+  input  logic [SLOTS-1:0]         slot_busy,
+  output logic                     warp_start,
+
+  // Line request
+  input  logic                     issue_allow,
+  output logic                     issue,
+  output logic [LINE_W-1:0]        issue_line,
+  output logic [LANES-1:0]         issue_lanes,
+  output logic [LANES*4-1:0]       issue_offsets,
+  output logic [SLOT_W-1:0]        issue_slot
+);
+
+  logic                 started;
+  logic [LANES-1:0]     pending;
+  logic [LANES-1:0]     pending_now;
+  logic [LANES-1:0]     pending_next;
+  logic [LANES-1:0]     leader;
+  logic [LANES-1:0]     group;
+  logic [LINE_W-1:0]    lane_line [LANES];
+  logic [LINE_W-1:0]    leader_line;
+  logic                 active;
+  logic                 empty_warp;
+
+  // Per-lane line address and offset
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_line[i]            = head_addr[ADDR_W*i+6 +: LINE_W];
+      issue_offsets[4*i +: 4] = head_addr[ADDR_W*i+2 +: 4];
+    end
+  end
+
+  assign active      = head_valid & (started | ~slot_busy[head_slot]);
+  assign pending_now = started ? pending : head_mask;
+  assign empty_warp  = ~started & (head_mask == '0);
+
+  // Leader select, line compare, mask update
+  always_comb begin
+    leader = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (pending_now[i]) begin
+        leader    = '0;
+        leader[i] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    leader_line = '0;
+    for (int i = 0; i < LANES; i++) begin
+      leader_line = leader_line | (lane_line[i] & {LINE_W{leader[i]}});
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      group[i] = pending_now[i] & (lane_line[i] == leader_line);
+    end
+  end
+
+  assign pending_next = pending_now & ~group;
+
+  // Issue and head pop
+  assign issue       = active & ~empty_warp & issue_allow;
+  assign issue_line  = leader_line;
+  assign issue_lanes = group;
+  assign issue_slot  = head_slot;
+  assign warp_start  = active & ~started & (empty_warp | issue);
+  assign head_pop    = (active & empty_warp) | (issue & (pending_next == '0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      pending <= '0;
+    end else if (head_pop) begin
+      started <= 1'b0;
+      pending <= '0;
+    end else if (issue) begin
+      started <= 1'b1;
+      pending <= pending_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,49 @@
+// =============================================================================
+// glu_resets.sv : reset synchronizers and distribution flops
+// =============================================================================
+
+module glu_resets
+  import glu_pkg::*;
+(
+  input  logic             top_clk,
+  input  logic             reg_port_clk,
+  input  logic             rst_n,
+  input  logic             reg_rst_n,
+  input  logic             test_mode,
+  output logic             top_rst_n,
+  output logic [PARTS-1:0] part_rst_n,
+  output logic             reg_port_rst_n
+);
+
+  // ---------------------------------------------------------------------------
+  // Core domain
+  // ---------------------------------------------------------------------------
+
+  logic core_rst_n_sync;
+
+  glu_reset_sync u_core_sync (
+    .clk       (top_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n_sync)
+  );
+
+  // Distribution stage, one flop for the top and one for each partition,
+  // so the top and every partition leave reset on the same edge
+  always_ff @(posedge top_clk) begin
+    top_rst_n  <= core_rst_n_sync;
+    part_rst_n <= {PARTS{core_rst_n_sync}};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port domain
+  // ---------------------------------------------------------------------------
+
+  glu_reset_sync u_reg_sync (
+    .clk       (reg_port_clk),
+    .rst_n_in  (reg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (reg_port_rst_n)
+  );
+
+endmodule
