@@ -13,6 +13,7 @@ export FLOW_HOME THREADS
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include flow/top.mk
 
 # -----------------------------------------------------------------------------
 # Function: testbenches, mutants, reference model, protocol models

@@ -71,9 +71,13 @@ module glu_bank_arbiter
         word   = push_offsets[4*(HALF_LANES*h+i)+1 +: 3];
         group  = int'(word) / BANKS;
         bank   = int'(word) % BANKS;
-        if (push_lanes[HALF_LANES*h+i]) begin
-          push_step_lanes[(h*GROUPS+group)*HALF_LANES + i] = 1'b1;
-          push_step_banks[(h*GROUPS+group)*BANKS + bank]   = 1'b1;
+        for (int g = 0; g < GROUPS; g++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            if (push_lanes[HALF_LANES*h+i] && group == g && bank == b) begin
+              push_step_lanes[(h*GROUPS+g)*HALF_LANES + i] = 1'b1;
+              push_step_banks[(h*GROUPS+g)*BANKS + b]      = 1'b1;
+            end
+          end
         end
       end
     end
@@ -134,8 +138,10 @@ module glu_bank_arbiter
   always_comb begin
     protect_ways = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (entry_valid[e] && entry_set[e] == protect_set) begin
-        protect_ways[entry_way[e]] = 1'b1;
+      for (int w = 0; w < WAYS; w++) begin
+        if (entry_valid[e] && entry_set[e] == protect_set && entry_way[e] == 2'(w)) begin
+          protect_ways[w] = 1'b1;
+        end
       end
     end
   end

@@ -33,6 +33,8 @@ module glu_coalescer
   logic [LANES-1:0]     pending_now;
   logic [LANES-1:0]     pending_next;
   logic [LANES-1:0]     leader;
+  logic [LANES-1:0]     below;
+  logic [LANES-1:0]     same_line [LANES];
   logic [LANES-1:0]     group;
   logic [LINE_W-1:0]    lane_line [LANES];
   logic [LINE_W-1:0]    leader_line;
@@ -53,14 +55,13 @@ module glu_coalescer
 
   // Leader select, line compare, mask update
   always_comb begin
-    leader = '0;
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (pending_now[i]) begin
-        leader    = '0;
-        leader[i] = 1'b1;
-      end
+    below = pending_now << 1;
+    for (int level = 0; level < $clog2(LANES); level++) begin
+      below = below | (below << (1 << level));
     end
   end
+
+  assign leader = pending_now & ~below;
 
   always_comb begin
     leader_line = '0;
@@ -69,10 +70,25 @@ module glu_coalescer
     end
   end
 
+  // Lane pairs on one line, from the stable queue head and outside the loop
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      group[i] = pending_now[i] & (lane_line[i] == leader_line);
+      same_line[i][i] = 1'b1;
+      for (int j = 0; j < LANES; j++) begin
+        if (j > i) begin
+          same_line[i][j] = (lane_line[i] == lane_line[j]);
+          same_line[j][i] = same_line[i][j];
+        end
+      end
     end
+  end
+
+  always_comb begin
+    group = '0;
+    for (int i = 0; i < LANES; i++) begin
+      group = group | (same_line[i] & {LANES{leader[i]}});
+    end
+    group = group & pending_now;
   end
 
   assign pending_next = pending_now & ~group;

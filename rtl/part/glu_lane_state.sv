@@ -39,7 +39,10 @@ module glu_lane_state
 
   logic [LANES-1:0]  mask        [SLOTS];
   logic [LANES-1:0]  outstanding [SLOTS];
-  logic [1:0]        ready       [SLOTS];
+  logic [SLOTS-1:0]  ready_first;
+  logic [SLOTS-1:0]  ready_second;
+  logic [SLOTS-1:0]  need_first;
+  logic [SLOTS-1:0]  need_second;
   logic [SLOTS-1:0]  first_sent;
 
   // ---------------------------------------------------------------------------
@@ -58,45 +61,59 @@ module glu_lane_state
 
   // Half 1 of a warp is eligible only after half 0 has been read, or when half 0
   // has no active lane, so the two halves of a warp leave in order.
-  logic [SLOTS-1:0]   eligible;
-  logic [SLOT_W-1:0]  pointer;
-  logic [2*SLOTS-1:0] rotated;
-  logic [SLOT_W-1:0]  pick;
-  logic               found;
+  logic [SLOTS-1:0]  eligible;
+  logic [SLOTS-1:0]  upper;
+  logic [SLOTS-1:0]  upper_eligible;
+  logic [SLOTS-1:0]  below_upper;
+  logic [SLOTS-1:0]  below_all;
+  logic [SLOTS-1:0]  chosen_upper;
+  logic [SLOTS-1:0]  chosen_all;
+  logic              take_upper;
+  logic [SLOTS-1:0]  chosen;
+  logic [SLOTS-1:0]  below;
+
+  assign eligible       = ready_first | (ready_second & (first_sent | ~need_first));
+  assign upper_eligible = eligible & upper;
+
+  // Both priority chains run in parallel and the choice between them comes last.
+  always_comb begin
+    below_upper = upper_eligible << 1;
+    below_all   = eligible << 1;
+    for (int level = 0; level < $clog2(SLOTS); level++) begin
+      below_upper = below_upper | (below_upper << (1 << level));
+      below_all   = below_all | (below_all << (1 << level));
+    end
+  end
+
+  assign chosen_upper = upper_eligible & ~below_upper;
+  assign chosen_all   = eligible & ~below_all;
+  assign take_upper   = upper_eligible != '0;
+  assign chosen       = take_upper ? chosen_upper : chosen_all;
+  assign below        = take_upper ? below_upper : below_all;
 
   always_comb begin
+    read_slot = '0;
+    read_half = 1'b0;
+    read_mask = '0;
+    read_last = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      logic first_needed;
-      first_needed = (mask[s][HALF_LANES-1:0] != '0) | (mask[s] == '0);
-      eligible[s]  = ready[s][0] | (ready[s][1] & (first_sent[s] | ~first_needed));
+      read_slot = read_slot | (SLOT_W'(s) & {SLOT_W{chosen[s]}});
+      read_half = read_half | (chosen[s] & ~ready_first[s]);
+      read_mask = read_mask | ({HALF_LANES{chosen[s]}} &
+                  (ready_first[s] ? mask[s][HALF_LANES-1:0] : mask[s][LANES-1:HALF_LANES]));
+      read_last = read_last | (chosen[s] & (~ready_first[s] | ~need_second[s]));
     end
   end
 
-  assign rotated = {eligible, eligible} >> pointer;
-
-  always_comb begin
-    pick  = '0;
-    found = 1'b0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (rotated[k]) begin
-        pick  = pointer + SLOT_W'(k);
-        found = 1'b1;
-      end
-    end
-  end
-
-  assign read      = found & read_room;
-  assign read_slot = pick;
-  assign read_half = ~ready[pick][0];
+  assign read      = (eligible != '0) & read_room;
   assign read_addr = {read_slot, read_half};
-  assign read_mask = mask[pick][HALF_LANES*read_half +: HALF_LANES];
-  assign read_last = read_half | (mask[pick][LANES-1:HALF_LANES] == '0);
 
+  // The slots above the one read take priority next.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
+      upper <= '0;
     end else if (read) begin
-      pointer <= pick + 1'b1;
+      upper <= below;
     end
   end
 
@@ -106,30 +123,37 @@ module glu_lane_state
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear_state) begin
-      slot_busy  <= '0;
-      first_sent <= '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        ready[s] <= '0;
-      end
+      slot_busy    <= '0;
+      first_sent   <= '0;
+      ready_first  <= '0;
+      ready_second <= '0;
+      need_first   <= '0;
+      need_second  <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         if (start && start_slot == SLOT_W'(s)) begin
-          slot_busy[s]  <= 1'b1;
-          first_sent[s] <= 1'b0;
-          ready[s]      <= {1'b0, start_mask == '0};
+          slot_busy[s]    <= 1'b1;
+          first_sent[s]   <= 1'b0;
+          ready_first[s]  <= start_mask == '0;
+          ready_second[s] <= 1'b0;
+          need_first[s]   <= (start_mask[HALF_LANES-1:0] != '0) | (start_mask == '0);
+          need_second[s]  <= start_mask[LANES-1:HALF_LANES] != '0;
         end else begin
           if (release_valid && release_slot == SLOT_W'(s)) begin
             slot_busy[s] <= 1'b0;
           end
-          if (read && read_slot == SLOT_W'(s) && !read_half) begin
+          if (read && chosen[s] && ready_first[s]) begin
             first_sent[s] <= 1'b1;
           end
-          for (int h = 0; h < 2; h++) begin
-            if (write_done && write_slot == SLOT_W'(s) && write_half == h[0]) begin
-              ready[s][h] <= 1'b1;
-            end else if (read && read_slot == SLOT_W'(s) && read_half == h[0]) begin
-              ready[s][h] <= 1'b0;
-            end
+          if (write_done && write_slot == SLOT_W'(s) && !write_half) begin
+            ready_first[s] <= 1'b1;
+          end else if (read && chosen[s] && ready_first[s]) begin
+            ready_first[s] <= 1'b0;
+          end
+          if (write_done && write_slot == SLOT_W'(s) && write_half) begin
+            ready_second[s] <= 1'b1;
+          end else if (read && chosen[s] && !ready_first[s]) begin
+            ready_second[s] <= 1'b0;
           end
         end
       end

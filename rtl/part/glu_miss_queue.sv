@@ -159,28 +159,52 @@ module glu_miss_queue
   // Victim request
   // ---------------------------------------------------------------------------
 
-  logic [2:0] victim_entry;
-  logic       victim_found;
+  // The candidate is registered and tried for one cycle, then the next
+  // waiting entry in turn is taken, so the way choice starts from flops.
+  logic [2:0]       victim_entry;
+  logic [2:0]       victim_pointer;
+  logic [2:0]       victim_next;
+  logic             victim_found;
 
   always_comb begin
-    victim_entry = '0;
+    victim_next  = '0;
     victim_found = 1'b0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
+    for (int k = ENTRIES - 1; k >= 0; k--) begin
+      logic [2:0] e;
+      e = victim_pointer + 3'(k);
       if (state[e] == ST_NEED_WAY) begin
-        victim_entry = 3'(e);
+        victim_next  = e;
         victim_found = 1'b1;
       end
     end
   end
 
-  assign victim_request = victim_found;
-  assign victim_set     = line[victim_entry][SET_W-1:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_request <= 1'b0;
+      victim_pointer <= '0;
+    end else if (victim_request) begin
+      victim_request <= 1'b0;
+    end else if (victim_found) begin
+      victim_request <= 1'b1;
+      victim_pointer <= victim_next + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!victim_request && victim_found) begin
+      victim_entry <= victim_next;
+      victim_set   <= line[victim_next][SET_W-1:0];
+    end
+  end
 
   always_comb begin
     victim_reserved = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (state[e] > ST_NEED_WAY && line[e][SET_W-1:0] == victim_set) begin
-        victim_reserved[way[e]] = 1'b1;
+      for (int w = 0; w < WAYS; w++) begin
+        if (state[e] > ST_NEED_WAY && line[e][SET_W-1:0] == victim_set && way[e] == 2'(w)) begin
+          victim_reserved[w] = 1'b1;
+        end
       end
     end
   end
@@ -304,8 +328,11 @@ module glu_miss_queue
   // Replay select
   // ---------------------------------------------------------------------------
 
+  // A replay is staged in a register so that the line request register is
+  // loaded from flops. The waiting place is freed when the replay is staged.
   logic [WAIT_W-1:0] replay_wait;
   logic              replay_found;
+  logic              replay_load;
 
   always_comb begin
     replay_wait  = '0;
@@ -318,12 +345,27 @@ module glu_miss_queue
     end
   end
 
-  assign replay_valid   = replay_found;
-  assign replay_entry   = wait_entry[replay_wait];
-  assign replay_line    = line[replay_entry];
-  assign replay_lanes   = wait_lanes[replay_wait];
-  assign replay_offsets = wait_offsets[replay_wait];
-  assign replay_slot    = wait_slot[replay_wait];
+  assign replay_load = replay_found & (~replay_valid | replay_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+    end else if (replay_load) begin
+      replay_valid <= 1'b1;
+    end else if (replay_take) begin
+      replay_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_load) begin
+      replay_entry   <= wait_entry[replay_wait];
+      replay_line    <= line[wait_entry[replay_wait]];
+      replay_lanes   <= wait_lanes[replay_wait];
+      replay_offsets <= wait_offsets[replay_wait];
+      replay_slot    <= wait_slot[replay_wait];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Entry release
@@ -343,6 +385,7 @@ module glu_miss_queue
         end
       end
       entry_release[e] = (state[e] == ST_REPLAY) & ~entry_waiting[e] &
+                         ~(replay_valid & replay_entry == 3'(e)) &
                          ~(lr_valid & lr_replay & lr_entry == 3'(e)) &
                          ~(cmp_valid & cmp_replay & cmp_entry == 3'(e)) &
                          ~(new_miss & merge & merge_entry == 3'(e));
@@ -401,7 +444,7 @@ module glu_miss_queue
       for (int w = 0; w < WAIT_SLOTS; w++) begin
         if (new_miss && alloc_wait == WAIT_W'(w)) begin
           wait_valid[w] <= 1'b1;
-        end else if (replay_take && replay_wait == WAIT_W'(w)) begin
+        end else if (replay_load && replay_wait == WAIT_W'(w)) begin
           wait_valid[w] <= 1'b0;
         end
       end
@@ -418,7 +461,7 @@ module glu_miss_queue
   end
 
   always_comb begin
-    empty = ~miss_valid_q & ~tag_write;
+    empty = ~miss_valid_q & ~tag_write & ~replay_valid;
     for (int e = 0; e < ENTRIES; e++) begin
       empty = empty & (state[e] == ST_FREE);
     end

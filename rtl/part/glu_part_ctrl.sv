@@ -49,6 +49,9 @@ module glu_part_ctrl
   logic [15:0]         hit_count;
   logic [15:0]         miss_count;
   logic [15:0]         drop_count;
+  logic                event_hit;
+  logic                event_miss;
+  logic                event_drop;
   logic                write_control;
   logic                start_bist;
   logic                start_invalidate;
@@ -116,19 +119,32 @@ module glu_part_ctrl
   // Counters
   // ---------------------------------------------------------------------------
 
+  // Events are registered first, because the hit comes late from the tag macro.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_hit  <= 1'b0;
+      event_miss <= 1'b0;
+      event_drop <= 1'b0;
+    end else begin
+      event_hit  <= count_hit;
+      event_miss <= count_miss;
+      event_drop <= count_drop;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_count  <= '0;
       miss_count <= '0;
       drop_count <= '0;
     end else begin
-      if (count_hit) begin
+      if (event_hit) begin
         hit_count <= hit_count + 1'b1;
       end
-      if (count_miss) begin
+      if (event_miss) begin
         miss_count <= miss_count + 1'b1;
       end
-      if (count_drop && drop_count != '1) begin
+      if (event_drop && drop_count != '1) begin
         drop_count <= drop_count + 1'b1;
       end
     end

@@ -16,13 +16,20 @@ module glu_part_tb;
   // function at each call, and unrolled copies made the bench take minutes to
   // compile.
 
-  // Minimum rst_n low time from the Gather Load Unit Specification, section
-  // 6.3, and the figure limits from the Gather Load Unit Interface, section 4.7
+  // Reset lengths. The top's minimum comes from the Gather Load Unit
+  // Specification, section 6.3. The partition registers rst_n at its port,
+  // so two cycles reset it and its outputs fall on the second edge.
   localparam int RESET_MIN_CYCLES  = 64;
   localparam int RESET_INIT_CYCLES = 80;
+  localparam int RESET_SHORT       = 2;
+  localparam int RESET_ACT_EDGES   = 2;
+
+  // Figure limits from the Gather Load Unit Interface, section 4.7
   localparam int HIT_LATENCY_MAX   = 10;
   localparam int CONTIGUOUS_MAX    = 2;
   localparam int SCATTERED_MAX     = 16;
+
+  // Watchdogs
   localparam int WARP_AGE_MAX      = 8000;
   localparam int STALL_MAX         = 4000;
   localparam int ERROR_MAX         = 20;
@@ -441,7 +448,7 @@ module glu_part_tb;
 
   function automatic bit line_wanted(logic [LINE_W-1:0] line);
     /*verilator unroll_disable*/ for (int s = 0; s < SLOTS; s++)
-      foreach (in_flight[s][k])
+      for (int k = 0; k < in_flight[s].size(); k++)
         for (int lane = 0; lane < LANES; lane++)
           if (in_flight[s][k].mask[lane] && in_flight[s][k].addr[32*lane+6 +: LINE_W] == line) return 1;
     return 0;
@@ -481,7 +488,7 @@ module glu_part_tb;
     int unsigned edge_number;
     edge_number = cycle + 1;
     if (!rst_n) begin
-      if (reset_edges >= 1) begin
+      if (reset_edges >= RESET_ACT_EDGES) begin
         if (req_ready)  fail("req_ready high during reset");
         if (rsp_valid)  fail("rsp_valid high during reset");
         if (miss_valid) fail("miss_valid high during reset");
@@ -739,18 +746,6 @@ module glu_part_tb;
     while (!requested.exists(line)) begin
       if (cycle - start > limit) begin
         fail($sformatf("no miss for line %h within %0d cycles", line, limit));
-        finish_fail();
-      end
-      tick();
-    end
-  endtask
-
-  task automatic wait_done(int unsigned id, int unsigned limit = 4000);
-    int unsigned start;
-    start = cycle;
-    while (!done_edge.exists(id)) begin
-      if (cycle - start > limit) begin
-        fail($sformatf("warp %0d not finished within %0d cycles", id, limit));
         finish_fail();
       end
       tick();
@@ -1400,48 +1395,37 @@ module glu_part_tb;
       wait_idle();
     end
 
-    // Any pseudo-LRU keeps the most recently used way, so line 0 of the set
-    // must survive a miss to its set after misses to every other set.
-    step("Most recently used way kept across misses in other sets");
+    // Every set in turn is filled with four lines and one of them is read
+    // last. Misses to the other sets follow, then a miss to the set whose
+    // beat 0 is written while beat 1 is held. Any pseudo-LRU keeps the most
+    // recently used line, and the victim's old line must miss rather than
+    // read the new line's words.
+    step("Victim choice in every set");
     fill_latency_min  = 3;
     fill_latency_span = 10;
-    /*verilator unroll_disable*/ for (int round = 0; round < 4; round++) begin
-      /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) lines[k] = line_at('h5B0 + 4 * round + k, 23);
-      /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) issue(uniform_warp(lines[k], 0, 0));
+    /*verilator unroll_disable*/ for (int set = 0; set < SETS; set++) begin
+      /*verilator unroll_disable*/ for (int lane = 0; lane < LANES; lane++) lines[lane] = line_at('h5B0 + 4 * set + lane % 4, set);
+      issue(scattered_warp(lines));
       wait_idle();
-      issue(uniform_warp(lines[round], 1, 1));
+      line_a = lines[set % 4];
+      issue(uniform_warp(line_a, 1, 1));
       wait_idle();
-      must_hit[lines[round]] = 1;
-      /*verilator unroll_disable*/ for (int k = 0; k < 3; k++) begin
-        /*verilator unroll_disable*/ for (int lane = 0; lane < LANES; lane++) scatter[lane] = fresh_line(lane == 0 ? 24 : (lane + round) % 23);
-        issue(scattered_warp(scatter));
-      end
-      wait_idle();
-      issue(contiguous_warp(fresh_line(23)));
-      wait_idle();
-      issue(worst_warp(lines[round]));
-      wait_idle();
-      must_hit.delete();
-    end
-
-    // Beat 0 of the new line is written before beat 1 is sent, so a hit to
-    // the victim's old line would read the new line's words.
-    step("Old line of a chosen victim misses while its fill is half written");
-    /*verilator unroll_disable*/ for (int round = 0; round < 3; round++) begin
-      /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) lines[k] = line_at('h5D0 + 4 * round + k, 26);
-      /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) issue(uniform_warp(lines[k], 0, 0));
+      must_hit[line_a] = 1;
+      /*verilator unroll_disable*/ for (int lane = 0; lane < LANES; lane++) scatter[lane] = fresh_line((set + 1 + lane % 31) % SETS);
+      issue(scattered_warp(scatter));
       wait_idle();
       memory_auto = 0;
-      line_e = line_at('h5E0 + round, 26);
+      line_e = line_at('h680 + set, set);
       issue(contiguous_warp(line_e));
       wait_miss(line_e);
       force_beat(line_e, 0);
       tick(3);
       /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) issue(worst_warp(lines[k]));
-      tick(30);
+      tick(20);
       force_beat(line_e, 1);
       memory_auto = 1;
       wait_idle();
+      must_hit.delete();
     end
 
     step("Back-to-back two-cycle hits with replays");
@@ -1475,9 +1459,7 @@ module glu_part_tb;
       stale.delete();
       foreach (fetches[k]) if (stale.size() < 2) stale.push_back(fetches[k].line);
 
-      // The partition clears its flops in one edge, so round 6 also tries
-      // a two-cycle reset.
-      apply_reset(round == 7 ? 3 * RESET_MIN_CYCLES : round == 6 ? 2 : RESET_MIN_CYCLES);
+      apply_reset(round == 7 ? 3 * RESET_MIN_CYCLES : round == 6 ? RESET_SHORT : RESET_MIN_CYCLES);
 
       // A request waits at the port in the first cycle after reset, and
       // beats of fills requested before the reset arrive late
