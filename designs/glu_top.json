@@ -67,7 +67,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hit_latency",
+      "+test=miss_burst",
+      "+test=backpressure",
+      "+test=table_full",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_start",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=bist",
+      "+test=stress"
     ]
   },
   "spec": "doc/spec.rst",

@@ -55,8 +55,8 @@ module glu_bank_arbiter
   // Bank steps of a line request
   // ---------------------------------------------------------------------------
 
-  // Step s = half * GROUPS + group reads row group of every bank that holds a
-  // word wanted by a lane of that half. Half 0 comes first.
+  // Step s = half * GROUPS + group reads that row group in every bank holding
+  // a word wanted by a lane of the half. Half 0 comes first.
   logic [STEPS*HALF_LANES-1:0] push_step_lanes;
   logic [STEPS*BANKS-1:0]      push_step_banks;
 

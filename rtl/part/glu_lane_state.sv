@@ -72,7 +72,6 @@ module glu_lane_state
   logic [SLOTS-1:0]  chosen;
   logic [SLOTS-1:0]  below;
 
-  assign eligible       = ready_first | (ready_second & (first_sent | ~need_first));
   assign upper_eligible = eligible & upper;
 
   // Both priority chains run in parallel and the choice between them comes last.
@@ -121,6 +120,51 @@ module glu_lane_state
   // Slot state
   // ---------------------------------------------------------------------------
 
+  logic [SLOTS-1:0] busy_next;
+  logic [SLOTS-1:0] first_sent_next;
+  logic [SLOTS-1:0] ready_first_next;
+  logic [SLOTS-1:0] ready_second_next;
+  logic [SLOTS-1:0] need_first_next;
+  logic [SLOTS-1:0] need_second_next;
+
+  always_comb begin
+    busy_next         = slot_busy;
+    first_sent_next   = first_sent;
+    ready_first_next  = ready_first;
+    ready_second_next = ready_second;
+    need_first_next   = need_first;
+    need_second_next  = need_second;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (start && start_slot == SLOT_W'(s)) begin
+        busy_next[s]         = 1'b1;
+        first_sent_next[s]   = 1'b0;
+        ready_first_next[s]  = start_mask == '0;
+        ready_second_next[s] = 1'b0;
+        need_first_next[s]   = (start_mask[HALF_LANES-1:0] != '0) | (start_mask == '0);
+        need_second_next[s]  = start_mask[LANES-1:HALF_LANES] != '0;
+      end else begin
+        if (release_valid && release_slot == SLOT_W'(s)) begin
+          busy_next[s] = 1'b0;
+        end
+        if (read && chosen[s] && ready_first[s]) begin
+          first_sent_next[s] = 1'b1;
+        end
+        if (write_done && write_slot == SLOT_W'(s) && !write_half) begin
+          ready_first_next[s] = 1'b1;
+        end else if (read && chosen[s] && ready_first[s]) begin
+          ready_first_next[s] = 1'b0;
+        end
+        if (write_done && write_slot == SLOT_W'(s) && write_half) begin
+          ready_second_next[s] = 1'b1;
+        end else if (read && chosen[s] && !ready_first[s]) begin
+          ready_second_next[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Eligibility is registered from the next state, so the read select starts
+  // from flops on its way to the return buffer address.
   always_ff @(posedge clk) begin
     if (!rst_n || clear_state) begin
       slot_busy    <= '0;
@@ -129,38 +173,19 @@ module glu_lane_state
       ready_second <= '0;
       need_first   <= '0;
       need_second  <= '0;
+      eligible     <= '0;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (start && start_slot == SLOT_W'(s)) begin
-          slot_busy[s]    <= 1'b1;
-          first_sent[s]   <= 1'b0;
-          ready_first[s]  <= start_mask == '0;
-          ready_second[s] <= 1'b0;
-          need_first[s]   <= (start_mask[HALF_LANES-1:0] != '0) | (start_mask == '0);
-          need_second[s]  <= start_mask[LANES-1:HALF_LANES] != '0;
-        end else begin
-          if (release_valid && release_slot == SLOT_W'(s)) begin
-            slot_busy[s] <= 1'b0;
-          end
-          if (read && chosen[s] && ready_first[s]) begin
-            first_sent[s] <= 1'b1;
-          end
-          if (write_done && write_slot == SLOT_W'(s) && !write_half) begin
-            ready_first[s] <= 1'b1;
-          end else if (read && chosen[s] && ready_first[s]) begin
-            ready_first[s] <= 1'b0;
-          end
-          if (write_done && write_slot == SLOT_W'(s) && write_half) begin
-            ready_second[s] <= 1'b1;
-          end else if (read && chosen[s] && !ready_first[s]) begin
-            ready_second[s] <= 1'b0;
-          end
-        end
-      end
+      slot_busy    <= busy_next;
+      first_sent   <= first_sent_next;
+      ready_first  <= ready_first_next;
+      ready_second <= ready_second_next;
+      need_first   <= need_first_next;
+      need_second  <= need_second_next;
+      eligible     <= ready_first_next | (ready_second_next & (first_sent_next | ~need_first_next));
     end
   end
 
-  // Lane masks need no reset: they are written at every warp start.
+  // Lane masks have no reset, because every warp start writes them.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (start && start_slot == SLOT_W'(s)) begin
