@@ -28,6 +28,15 @@ name = "capture"
 sdc  = ["flow/sdc/glu_top_capture.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets beyond the specification's: scan chain ends
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# -----------------------------------------------------------------------------
 # Hardened partition and the macros inside it
 # -----------------------------------------------------------------------------
 
@@ -48,6 +57,32 @@ model = ["sim/macros/fakeregfile_64x64.v"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.v"]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift", "capture"]
+reason = "in test mode the reset synchronizers are bypassed and the tester changes the resets only while the test clock is stopped"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, asserted at once and released through their two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.cross_req_reg", "u_reg_port.cross_ack_reg"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.hold_we_reg", "u_reg_port.hold_addr*", "u_reg_port.hold_wdata*", "u_reg_port.hold_rdata*"]
+reason = "command and read data held stable through the handshake and taken only after the synchronized request or acknowledge"
 
 # -----------------------------------------------------------------------------
 # Scan and test

@@ -1,0 +1,51 @@
+# =============================================================================
+# place.tcl : timing-driven placement, repair and legalization
+# =============================================================================
+
+source flow/scripts/common.tcl
+
+load_libraries
+read_db $build/4_pdn.odb
+read_constraints [list $sdc_flow]
+source $platform/setRC.tcl
+
+# The platform's clock wire estimate (51 ohm/um) is for M1 to M3; the tree is
+# routed on M5, which has 19.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-[lindex $route_layers 1] -clock M4-[lindex $route_layers 1]
+
+check_constraints $reports/place_check_setup.rpt
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
+set start [clock seconds]
+global_placement -timing_driven -density $place_density \
+  -pad_left 1 -pad_right 1
+puts "global placement: [expr {[clock seconds] - $start}] s"
+
+# -----------------------------------------------------------------------------
+# Repair and legalization
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -sequence unbuffer,sizeup,swap,buffer
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+connect_supplies
+check_supplies
+puts "repair and legalization: [expr {[clock seconds] - $start}] s"
+
+save_stage 5_place
+write_def $build/5_place.def

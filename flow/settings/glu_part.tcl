@@ -1,0 +1,96 @@
+# =============================================================================
+# glu_part.tcl : partition flow settings
+# =============================================================================
+
+set top_module       glu_part
+set clock_port       clk
+set clock_period     1111
+set sdc_flow         flow/sdc/glu_part_func.sdc
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# The first threshold voltage gives the flops and the clock gates' neighbours.
+set vt_list          {LVT RVT SLVT}
+set slvt_max_pct     32
+set flop_vt          L
+set clock_gate_cell  ICGx1_ASAP7_75t_R
+set clock_gate_min   4
+set macro_masters    {fakeregfile_32x46 fakeregfile_64x64 fakeram_256x64 fakeram7_128x64}
+set black_boxes      {}
+
+# No flop of the partition has an asynchronous reset, so DFFASRHQN is barred.
+set synth_dont_use   {DFFHQx4_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRHQN*}
+
+# About five BUFx2 on every macro input driven from a flop for the 50 ps hold
+set hold_buffers_per_macro_input 5
+set cell_count_plan  24000
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_enable_port scan_en
+set scan_exclude     {}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Core sized from the scan netlist's cells and macros. The die adds twice as
+# much margin in x as in y, so that die and core are both 2:1.
+set utilization      0.54
+set aspect_ratio     2.0
+set die_margin_y     0.54
+set route_layers     {M1 M6}
+
+# North pins in the interface order, bits from 0 upwards, alternating layers.
+# West pins from north to south.
+set north_pin_order  {
+  miss_valid miss_ready miss_addr
+  fill_valid fill_beat fill_addr fill_data
+  rsp_valid rsp_ready rsp_slot rsp_half rsp_mask rsp_data
+  req_valid req_ready req_slot req_mask req_addr
+}
+set north_pin_layers {M5 M3}
+set west_pin_order   {clk rst_n test_mode scan_en cfg_sel cfg_we cfg_addr cfg_wdata cfg_rdata scan_in scan_out}
+set west_pin_layer   M4
+set west_pin_span    {0.15 0.85}
+
+# Macro groups, found by master and instance path
+set bank_masters     {fakeram_256x64 fakeram7_128x64}
+set bank_path        *u_bank_ram*
+set rbuf_masters     {fakeregfile_64x64}
+set rbuf_path        *u_rbuf_ram*
+set tag_masters      {fakeregfile_32x46}
+set tag_path         *u_tag_ram*
+
+# Banks stack at both ends, the return buffer and tags sit in one row below
+# a strip kept for the port registers along the north edge.
+set bank_gap         1.08
+set north_strip      10.8
+set middle_gap       4.32
+
+# Keep-outs (um): row halo around every macro, and a soft blockage in front
+# of every pin edge so that global placement leaves room for the pin escapes.
+set macro_halo       {2.16 1.08}
+set pin_channel      4.32
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# Straps: width, spacing, pitch and offset (um)
+set rail_width       0.018
+set strap_m5         {0.12 0.072 5.4 0.300}
+set strap_m6         {0.288 0.096 5.4 0.513}
+set macro_grid_halo  {2.0 2.0 2.0 2.0}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density    0.62
+set wns_limit        -55
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDF* ICG*}
