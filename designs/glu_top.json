@@ -67,18 +67,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=1",
       "+test=hit_latency",
       "+test=miss_burst",
-      "+test=backpressure",
-      "+test=table_full",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=reset_start",
+      "+test=backpressure +seed=2",
+      "+test=table_full +capture",
+      "+test=core_reset +seed=3",
+      "+test=reg_reset +seed=4",
       "+test=reset_sweep",
+      "+test=reset_start +seed=5 +verilator+rand+reset+2",
       "+test=registers",
       "+test=bist",
-      "+test=stress"
+      "+test=stress +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,12 +1,7 @@
 # =============================================================================
 # glu_model.py : transaction-level reference model of the gather load unit
 # =============================================================================
-"""Transaction-level model of one partition and of the whole unit.
-
-Requests go in, response beats and line misses come out, and fills answer the
-misses. Time is not modelled beyond the order of events, so the model gives
-what is returned and what is requested, never when.
-"""
+"""Order of events only: the model gives what is returned and requested, never when."""
 
 from collections import deque
 
@@ -53,7 +48,7 @@ def mem_word(line, word, gen):
     The partition testbench uses the same function (mem_word), so the two
     agree on every expected data value.
     """
-    z = ((line << 32) ^ (word << 32) ^ gen) & MASK64
+    z = ((line << 35) ^ (word << 32) ^ gen) & MASK64
     z = (z + 0x9E3779B97F4A7C15) & MASK64
     z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
     z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & MASK64

@@ -34,6 +34,10 @@ module glu_part_tb;
   localparam int STALL_MAX         = 4000;
   localparam int ERROR_MAX         = 20;
 
+  // Waiting places of the miss queue, from the Gather Load Unit
+  // Specification, section 2.1
+  localparam int WAIT_PLACES = 16;
+
   localparam int CFG_CONTROL = 0;
   localparam int CFG_STATUS  = 1;
   localparam int CFG_HITS    = 2;
@@ -177,7 +181,7 @@ module glu_part_tb;
   // function as mem_word in the reference model.
   function automatic logic [63:0] mem_word(logic [LINE_W-1:0] line, int unsigned word, int unsigned gen);
     logic [63:0] z;
-    z = {6'd0, line, 32'd0} ^ {29'd0, word[2:0], gen};
+    z = {3'd0, line, 35'd0} ^ {29'd0, word[2:0], gen};
     z = z + 64'h9E37_79B9_7F4A_7C15;
     z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
     z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
@@ -185,11 +189,18 @@ module glu_part_tb;
     return z;
   endfunction
 
+  // A line in rewritten holds its own generation in the packet memory, and
+  // a line in expect_gen is expected to return that one from the cache.
   int unsigned mem_gen;
+  int unsigned rewritten  [logic [LINE_W-1:0]];
   int unsigned expect_gen [logic [LINE_W-1:0]];
 
+  function automatic int unsigned memory_gen(logic [LINE_W-1:0] line);
+    return rewritten.exists(line) ? rewritten[line] : mem_gen;
+  endfunction
+
   function automatic int unsigned line_gen(logic [LINE_W-1:0] line);
-    return expect_gen.exists(line) ? expect_gen[line] : mem_gen;
+    return expect_gen.exists(line) ? expect_gen[line] : memory_gen(line);
   endfunction
 
   function automatic logic [31:0] lane_data(logic [31:0] address);
@@ -253,6 +264,8 @@ module glu_part_tb;
   int unsigned done_edge   [int unsigned];
   int unsigned warps_done;
   int unsigned beats_taken;
+  bit          valid_armed;
+  int unsigned valid_edge;
 
   // Responses and misses held under back-pressure
   bit                 rsp_stalled;
@@ -300,6 +313,7 @@ module glu_part_tb;
   int unsigned blocked_accepts [$];
   int unsigned running_edge;
   bit          reset_garbage_fills;
+  bit          fill_noise;
   int unsigned next_fresh_tag;
   int unsigned next_slot;
 
@@ -500,6 +514,10 @@ module glu_part_tb;
       reset_edges = 0;
 
       // Response port
+      if (valid_armed && rsp_valid) begin
+        valid_armed = 0;
+        valid_edge  = edge_number;
+      end
       if (rsp_stalled) begin
         if (!rsp_valid)
           fail("rsp_valid fell before the beat was taken");
@@ -603,7 +621,7 @@ module glu_part_tb;
     /*verilator unroll_disable*/ foreach (fetches[k])
       if (fetches[k].line == b.line) index = k;
     if (index >= 0 && fetches[index].sent0 == b.beat) begin
-      send_beat(b.line, b.beat, mem_gen);
+      send_beat(b.line, b.beat, memory_gen(b.line));
       f = fetches[index];
       if (b.beat) begin
         fetches.delete(index);
@@ -630,7 +648,7 @@ module glu_part_tb;
     if (due.size() == 0) return;
     pick = due[rand_drive() % due.size()];
     f = fetches[pick];
-    send_beat(f.line, f.sent0, mem_gen);
+    send_beat(f.line, f.sent0, memory_gen(f.line));
     if (f.sent0) begin
       fetches.delete(pick);
       requested.delete(f.line);
@@ -638,6 +656,16 @@ module glu_part_tb;
       f.sent0 = 1;
       fetches[pick] = f;
     end
+  endfunction
+
+  // Beats for lines that are never requested fill every idle cycle of the
+  // fill port, so bank reads wait behind them while lookups go on.
+  function automatic void send_noise();
+    logic [LINE_W-1:0] line;
+    line = LINE_W'(rand_drive()) | (LINE_W'(1) << (LINE_W - 1));
+    if (requested.exists(line)) return;
+    send_beat(line, rand_drive() % 2 == 1, mem_gen ^ 32'h00DE_AD00);
+    drops_sent++;
   endfunction
 
   function automatic void drive_fill();
@@ -655,6 +683,7 @@ module glu_part_tb;
     end else if (memory_auto) begin
       send_due();
     end
+    if (rst_n && fill_noise && !fill_valid) send_noise();
   endfunction
 
   // Each valid/ready pair is driven in its own step, and the outputs of that
@@ -966,6 +995,21 @@ module glu_part_tb;
     end
   endtask
 
+  // Scattered warps over the lower half of the sets, two reused lines a set
+  // and some fresh ones
+  task automatic lower_set_traffic(int unsigned warps);
+    logic [LINE_W-1:0] lines [LANES];
+    warp_t             w;
+    /*verilator unroll_disable*/ for (int k = 0; k < int'(warps); k++) begin
+      /*verilator unroll_disable*/ for (int lane = 0; lane < LANES; lane++)
+        lines[lane] = below(100) < 15 ? fresh_line(below(SETS / 2)) : line_at('h680 + below(2), below(SETS / 2));
+      w = scattered_warp(lines);
+      w.mask = random_mask();
+      wait_queue(3);
+      issue(w);
+    end
+  endtask
+
   task automatic warm_lines(logic [LINE_W-1:0] lines [$]);
     warp_t w;
     /*verilator unroll_disable*/ for (int k = 0; k < lines.size(); k += LANES) begin
@@ -1033,8 +1077,23 @@ module glu_part_tb;
         if (latency > HIT_LATENCY_MAX)
           fail($sformatf("one-line hit of pattern %0d took %0d cycles to its first beat", k, latency));
       end
+
+      // Latency is counted to the first edge with rsp_valid at 1, so the
+      // bound holds with rsp_ready low until then. The beat is held a few
+      // cycles before it is taken.
+      valid_armed = 1;
+      rsp_ready_pct = 0;
+      issue(w);
+      while (valid_armed) tick();
+      tick(3);
+      rsp_ready_pct = 100;
+      wait_idle();
+      latency = valid_edge - accept_edge[last_id];
+      if (latency > worst) worst = latency;
+      if (latency > HIT_LATENCY_MAX)
+        fail($sformatf("one-line hit of pattern %0d with rsp_ready low took %0d cycles to rsp_valid", k, latency));
       no_miss_allowed = 0;
-      check_counts(hits0, misses0, 2, 0, "one-line hits");
+      check_counts(hits0, misses0, 3, 0, "one-line hits");
     end
     if (errors == 0) $display("FIGURE hit_latency_cycles %0d", worst);
   endtask
@@ -1171,6 +1230,11 @@ module glu_part_tb;
     logic [LINE_W-1:0] lines [LANES];
     logic [LINE_W-1:0] warm [$];
     logic [LINE_W-1:0] line;
+    logic [LINE_W-1:0] pending [MQ_ENTRIES];
+    logic [LINE_W-1:0] target;
+    logic [LINE_W-1:0] other;
+    int unsigned       distinct;
+    int unsigned       merges;
     fill_latency_min  = 60;
     fill_latency_span = 120;
     fill_gap_span     = 20;
@@ -1231,6 +1295,52 @@ module glu_part_tb;
       issue(scattered_warp(lines));
     end
     wait_idle();
+
+    // Fills A0 B0 A1 B1 replay two entries together in waiting place order,
+    // so the target's last request waits behind the merges into the other
+    // entry with nothing of its own in flight. From an empty miss queue the
+    // places follow issue order. A full miss queue takes no merge either, so
+    // for the last entry one line is filled first and its place reused.
+    // Where entries and places are left, four more misses to the target's
+    // set hold its other ways and wait for the target's way, which must stay
+    // reserved until the target's last replay.
+    step("Replays of two entries interleaved, swept over entry and waiting place");
+    fill_latency_min  = 2;
+    fill_latency_span = 6;
+    fill_gap_span     = 2;
+    /*verilator unroll_disable*/ for (int entry = 0; entry < MQ_ENTRIES; entry++) begin
+      distinct = entry == 0 ? 2 : entry + 1;
+      /*verilator unroll_disable*/ for (int place = distinct + 3; place < WAIT_PLACES; place++) begin
+        /*verilator unroll_disable*/ for (int k = 0; k < distinct; k++) pending[k] = fresh_line((5 * k + place) % SETS);
+        target = pending[entry];
+        other  = pending[entry == 0 ? 1 : 0];
+        memory_auto = 0;
+        /*verilator unroll_disable*/ for (int k = 0; k < distinct; k++) issue(uniform_warp(pending[k], k % WORDS, 0));
+        merges = place - distinct;
+        if (distinct == MQ_ENTRIES) begin
+          wait_miss(pending[1]);
+          force_beat(pending[1], 0);
+          force_beat(pending[1], 1);
+          merges++;
+        end
+        /*verilator unroll_disable*/ for (int k = 0; k < merges; k++) issue(contiguous_warp(other));
+        issue(worst_warp(target));
+        if (distinct + WAYS <= MQ_ENTRIES && place + WAYS < WAIT_PLACES) begin
+          /*verilator unroll_disable*/ for (int k = 0; k < WAYS; k++) issue(uniform_warp(fresh_line(int'(target[SET_W-1:0])), k, 1));
+        end
+        wait_miss(other);
+        wait_miss(target);
+        while (request_queue.size() != 0) tick();
+        tick(6);
+        force_beat(other, 0);
+        force_beat(target, 0);
+        force_beat(other, 1);
+        force_beat(target, 1);
+        tick(2 * place + 8);
+        memory_auto = 1;
+        wait_idle();
+      end
+    end
   endtask
 
   // Fill ordering within one set, the tag write hazard and shared rows
@@ -1245,6 +1355,9 @@ module glu_part_tb;
     logic [LINE_W-1:0] others [$];
     warp_t             w;
     int unsigned       old_gen;
+    logic [31:0]       status;
+    int unsigned       sent;
+    int unsigned       start;
 
     step("Back-to-back fills of two ways of one set (R6)");
     line_a = line_at('h500, 5);
@@ -1435,6 +1548,116 @@ module glu_part_tb;
       issue(worst_warp(k % 3 == 0 ? line_at('h580 + k, k) : others[4 + k % 12]));
     end
     wait_idle();
+
+    // Beats for lines never requested hold the bank reads, so the hit stays
+    // in the hit queue while four misses of its set choose victims. The
+    // fourth finds no eligible way and must not take the held hit's way.
+    // Every line of an emptied set is held in turn, behind zero to three
+    // other line requests to meet each hit queue place.
+    step("Hit held before its bank reads while four misses of its set take victims (R2)");
+    run_control(1, STATUS_INV_BUSY, STATUS_INV_DONE, 2000, status);
+    /*verilator unroll_disable*/ for (int round = 0; round < 16; round++) begin
+      /*verilator unroll_disable*/ for (int k = 0; k < WAYS; k++) begin
+        lines[k] = line_at('h5C0 + WAYS * round + k, 16 + round);
+        scatter[k] = line_at('h5E0 + WAYS * round + k, 16 + round);
+        issue(contiguous_warp(lines[k]));
+        wait_idle();
+      end
+      /*verilator unroll_disable*/ for (int k = 0; k < round % 4; k++) issue(uniform_warp(others[k], k, 0));
+      wait_idle();
+      line_a = lines[round / 4];
+      memory_auto = 0;
+      fill_noise  = 1;
+      tick(2);
+      must_hit[line_a] = 1;
+      issue(contiguous_warp(line_a));
+      /*verilator unroll_disable*/ for (int k = 0; k < WAYS; k++) issue(contiguous_warp(scatter[k]));
+      sent  = 0;
+      start = cycle;
+      while (sent < WAYS - 1) begin
+        if (cycle - start > 400) begin
+          fail($sformatf("%0d of the four misses sent within 400 cycles", sent));
+          finish_fail();
+        end
+        tick();
+        sent = 0;
+        /*verilator unroll_disable*/ for (int k = 0; k < WAYS; k++) sent += requested.exists(scatter[k]);
+      end
+      tick(20);
+      /*verilator unroll_disable*/ for (int k = 0; k < WAYS; k++)
+        if (requested.exists(scatter[k])) begin
+          force_beat(scatter[k], 0);
+          force_beat(scatter[k], 1);
+        end
+      while (forced_beats.size() != 0) tick();
+      tick(2);
+      fill_noise  = 0;
+      memory_auto = 1;
+      wait_idle();
+      must_hit.delete();
+    end
+
+    // Only the full set has no eligible way. The fills are held back, so the
+    // miss to the other set must reach the port without them.
+    step("Miss to another set sent while every way of one set waits for its fill");
+    /*verilator unroll_disable*/ for (int round = 0; round < 2; round++) begin
+      /*verilator unroll_disable*/ for (int k = 0; k < WAYS; k++) scatter[k] = fresh_line(28 + round);
+      /*verilator unroll_disable*/ for (int lane = 0; lane < LANES; lane++) lines[lane] = scatter[lane % WAYS];
+      memory_auto = 0;
+      issue(scattered_warp(lines));
+      /*verilator unroll_disable*/ for (int k = 0; k < WAYS; k++) wait_miss(scatter[k]);
+      line_e = fresh_line(round == 0 ? 29 : 3);
+      issue(uniform_warp(line_e, 3, 0));
+      wait_miss(line_e);
+      memory_auto = 1;
+      wait_idle();
+    end
+
+    // Hits held in the hit queue leave one eligible way in a full set, and
+    // a miss there must be sent while a fill of another set holds the same
+    // way number. The held fill is swept over every entry and way, placed by
+    // the allocation order of an emptied cache, with lines of other sets
+    // taking the lower entries first.
+    step("Miss to the last eligible way of its set while another set holds that way");
+    /*verilator unroll_disable*/ for (int entry = 0; entry < MQ_ENTRIES; entry++) begin
+      /*verilator unroll_disable*/ for (int way = 0; way < WAYS; way++) begin
+        run_control(1, STATUS_INV_BUSY, STATUS_INV_DONE, 2000, status);
+        /*verilator unroll_disable*/ for (int k = 0; k < WAYS; k++) begin
+          lines[k] = fresh_line(10);
+          issue(contiguous_warp(lines[k]));
+          wait_idle();
+        end
+        /*verilator unroll_disable*/ for (int k = 0; k < way; k++) begin
+          issue(contiguous_warp(fresh_line(11)));
+          wait_idle();
+        end
+        memory_auto = 0;
+        /*verilator unroll_disable*/ for (int k = 0; k < entry; k++) begin
+          scatter[k] = fresh_line(12 + k);
+          issue(uniform_warp(scatter[k], k, 0));
+        end
+        line_d = fresh_line(11);
+        issue(uniform_warp(line_d, 1, 1));
+        wait_miss(line_d);
+        /*verilator unroll_disable*/ for (int k = 0; k < entry; k++) begin
+          wait_miss(scatter[k]);
+          force_beat(scatter[k], 0);
+          force_beat(scatter[k], 1);
+        end
+        while (forced_beats.size() != 0) tick();
+        tick(20);
+        fill_noise = 1;
+        tick(2);
+        /*verilator unroll_disable*/ for (int k = 0; k < WAYS; k++)
+          if (k != way) issue(contiguous_warp(lines[k]));
+        line_e = fresh_line(10);
+        issue(uniform_warp(line_e, 6, 0));
+        wait_miss(line_e);
+        fill_noise  = 0;
+        memory_auto = 1;
+        wait_idle();
+      end
+    end
   endtask
 
   // Core reset in mid-traffic, at the minimum length and longer
@@ -1519,6 +1742,10 @@ module glu_part_tb;
     int unsigned       drops0;
     int unsigned       old_gen;
     warp_t             w;
+    logic [LINE_W-1:0] rewrite [$];
+    logic [LINE_W-1:0] counted [LANES];
+    int unsigned       expected;
+    int unsigned       first;
 
     step("Quiet bus with random address and data does nothing");
     tick(200);
@@ -1594,6 +1821,32 @@ module glu_part_tb;
     wait_idle();
     check_counts(hits0, misses0, -1, 8, "reads after invalidate under traffic");
 
+    // The rewritten lines lie in sets that the traffic never reads, so they
+    // stay cached with their old words until the invalidate.
+    step("Packet memory rewritten under traffic, then invalidate");
+    /*verilator unroll_disable*/ for (int k = 0; k < 8; k++) rewrite.push_back(line_at('h670 + k, SETS / 2 + k));
+    /*verilator unroll_disable*/ foreach (rewrite[k]) issue(contiguous_warp(rewrite[k]));
+    wait_idle();
+    fill_latency_min  = 10;
+    fill_latency_span = 40;
+    side_done = 0;
+    fork
+      begin
+        lower_set_traffic(40);
+        side_done = 1;
+      end
+    join_none
+    tick(80);
+    /*verilator unroll_disable*/ foreach (rewrite[k]) rewritten[rewrite[k]] = mem_gen + 3;
+    tick(80);
+    run_control(1, STATUS_INV_BUSY, STATUS_INV_DONE, 4000, status);
+    while (!side_done) tick();
+    wait_idle();
+    read_counts(hits0, misses0);
+    /*verilator unroll_disable*/ foreach (rewrite[k]) issue(worst_warp(rewrite[k]));
+    wait_idle();
+    check_counts(hits0, misses0, 0, rewrite.size(), "reads of rewritten lines after invalidate");
+
     step("Beats for lines not requested are dropped and counted");
     cfg_read(CFG_DROPS, value);
     drops0 = 32'(value[15:0]);
@@ -1613,6 +1866,40 @@ module glu_part_tb;
       fail($sformatf("DROPS rose by %0d, expected 6", 32'(value[15:0]) - drops0));
     /*verilator unroll_disable*/ for (int k = 0; k < 5; k++) issue(worst_warp(line_at('h620 + k, k)));
     wait_idle();
+
+    // Both counters are read every 4096 counts on the way past 16'hFFFF.
+    // The dropped beats stop a few cycles before each read, so the count is
+    // exact.
+    step("DROPS saturates and the hit count of HITS wraps");
+    max_cycles = cycle + 150000;
+    cfg_read(CFG_DROPS, value);
+    expected = 32'(value[15:0]);
+    /*verilator unroll_disable*/ for (int chunk = 0; chunk < 17; chunk++) begin
+      first = drops_sent;
+      fill_noise = 1;
+      while (drops_sent - first < 4096) tick();
+      fill_noise = 0;
+      tick(4);
+      expected = expected + drops_sent - first;
+      if (expected > 'hFFFF) expected = 'hFFFF;
+      cfg_read(CFG_DROPS, value);
+      if (32'(value[15:0]) != expected)
+        fail($sformatf("DROPS read %h after %0d dropped beats, expected %h", value[15:0], drops_sent, expected));
+    end
+    /*verilator unroll_disable*/ for (int k = 0; k < LANES; k++) counted[k] = line_at('h690 + k, k);
+    issue(scattered_warp(counted));
+    wait_idle();
+    no_miss_allowed = 1;
+    /*verilator unroll_disable*/ for (int chunk = 0; chunk < 17; chunk++) begin
+      read_counts(hits0, misses0);
+      /*verilator unroll_disable*/ for (int k = 0; k < 4096 / LANES; k++) begin
+        wait_queue(2);
+        issue(scattered_warp(counted));
+      end
+      wait_idle();
+      check_counts(hits0, misses0, 4096, 0, "4096 hit line requests");
+    end
+    no_miss_allowed = 0;
 
     step("Empty lane masks");
     /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
@@ -1740,6 +2027,8 @@ module glu_part_tb;
     head_presented  = 0;
     warps_done      = 0;
     beats_taken     = 0;
+    valid_armed     = 0;
+    valid_edge      = 0;
     reset_edges     = 0;
     mem_gen         = 1;
     miss_count      = 0;
@@ -1755,9 +2044,11 @@ module glu_part_tb;
     no_miss_allowed = 0;
     accept_blocked  = 0;
     reset_garbage_fills = 0;
+    fill_noise      = 0;
     next_fresh_tag  = 'h8000;
     next_slot       = 0;
     request_queue.delete();
+    rewritten.delete();
     clear_traffic();
 
     rst_n      = 1'b0;

@@ -347,6 +347,9 @@ module glu_top_tb;
   int          slot_busy   [PARTS][SLOTS];
   warp_t       offered     [PARTS];
   int          rsp_ready_pct  = 100;
+  int          rsp_hold_max   = 0;
+  int          pool_stride    = 1;
+  int          rsp_hold [PARTS];
   int          req_gap_pct    = 0;
   logic [PARTS-1:0] rsp_stalled = '0;
   logic [SLOT_W-1:0]     stalled_slot [PARTS];
@@ -598,7 +601,16 @@ module glu_top_tb;
     stalled_half[p] = rsp_half[p];
     stalled_mask[p] = rsp_mask[p];
     stalled_data[p] = rsp_data[p];
-    rsp_ready[p] <= chaos ? 1'($urandom) : (($urandom % 100) < rsp_ready_pct);
+    if (chaos)
+      rsp_ready[p] <= 1'($urandom);
+    else if (rsp_hold_max == 0)
+      rsp_ready[p] <= ($urandom % 100) < rsp_ready_pct;
+    else if (rsp_hold[p] > 0)
+      rsp_hold[p]--;
+    else begin
+      rsp_ready[p] <= ($urandom % 100) < rsp_ready_pct;
+      rsp_hold[p]  = int'($urandom % rsp_hold_max);
+    end
   endfunction
 
   // ===========================================================================
@@ -1102,7 +1114,7 @@ module glu_top_tb;
       endcase
     /* verilator unroll_disable */
     for (int i = 0; i < LANES; i++)
-      warp.addr[32*i +: 32] = lane_address(LINE_W'(base + int'($urandom % pool)), int'($urandom % 8), int'($urandom % 2));
+      warp.addr[32*i +: 32] = lane_address(LINE_W'(base + pool_stride * int'($urandom % pool)), int'($urandom % 8), int'($urandom % 2));
     return warp;
   endfunction
 
@@ -1128,7 +1140,7 @@ module glu_top_tb;
           slot = free_slot(p, reuse_pct);
           if (slot >= 0) begin
             if (int'($urandom % 100) < line_pct)
-              warp = line_warp(LINE_W'(base + int'($urandom % pool)), int'($urandom % 5), slot);
+              warp = line_warp(LINE_W'(base + pool_stride * int'($urandom % pool)), int'($urandom % 5), slot);
             else
               warp = scatter_warp(base, pool, slot, full_pct);
             send_warp(p, warp);
@@ -1288,6 +1300,7 @@ module glu_top_tb;
       note($sformatf("core%0d hit latency: contiguous %0d, all-words %0d, uniform %0d, upper-half %0d, one-lane %0d",
                      p, patterns[0], patterns[1], patterns[2], patterns[3], patterns[4]));
     end
+
     // Back-to-back hits in two partitions
     /* verilator unroll_disable */
     for (int p = 0; p < PARTS; p += 5) begin
@@ -1509,6 +1522,13 @@ module glu_top_tb;
     fill_gap_max  = 30;
     traffic(16, 32'h0060000, 200, 60, 15, 25);
     wait_idle();
+
+    // rsp_ready held for up to 40 cycles at a time, so the output queues fill
+    rsp_ready_pct = 50;
+    rsp_hold_max  = 40;
+    traffic(8, 32'h0061000, 64, 50, 15, 40);
+    wait_idle();
+    rsp_hold_max  = 0;
     rsp_ready_pct = 100;
     mem_ready_pct = 100;
   endtask
@@ -1869,12 +1889,26 @@ module glu_top_tb;
         fail($sformatf("PART_COUNT %0d went %08h to %08h for one hitting line", p, counts[p], value));
     end
 
-    // One slot used twice in a row, and a mask-0 warp
+    // One slot used again and again, with the halves in use changing
     /* verilator unroll_disable */
     for (int p = 0; p < PARTS; p++) begin
-      send_warp(p, line_warp(LINE_W'(32'h00C0100 + p), 0, 9));
-      send_warp(p, line_warp(LINE_W'(32'h00C0200 + p), 1, 9));
-      send_warp(p, line_warp(LINE_W'(32'h00C0100 + p), 2, 9));
+      /* verilator unroll_disable */
+      for (int n = 0; n < 10; n++) begin
+        warp_t warp;
+        warp = line_warp(LINE_W'(32'h00C0100 + 256 * (n % 2) + p), n % 4, 9);
+        case (n)
+          1:       warp.mask = 16'h00FF;
+          2:       warp.mask = 16'hFF00;
+          3:       warp.mask = 16'h0000;
+          4:       warp.mask = 16'h8000;
+          5:       warp.mask = 16'h0001;
+          6:       warp.mask = 16'h7F7F;
+          7:       warp.mask = 16'hFF00;
+          8:       warp.mask = 16'h00FF;
+          default: warp.mask = 16'hFFFF;
+        endcase
+        send_warp(p, warp);
+      end
     end
     wait_idle();
     requests_before = mem_requests;
@@ -1993,6 +2027,19 @@ module glu_top_tb;
           fail($sformatf("partition %0d STATUS %08h: invalidate done but still busy", p, value));
       end
     end
+
+    // Twelve lines in two sets, fills back to back, so victims are chosen while
+    // hits of the same set wait behind fill beats for the banks
+    rsp_ready_pct = 100;
+    mem_ready_pct = 100;
+    req_gap_pct   = 0;
+    fill_min      = 1;
+    fill_max      = 6;
+    fill_gap_max  = 2;
+    pool_stride   = 16;
+    traffic(12, 32'h00E1005, 12, 100, 0, 20);
+    wait_idle();
+    pool_stride   = 1;
   endtask
 
   // ===========================================================================
@@ -2016,6 +2063,7 @@ module glu_top_tb;
     for (int p = 0; p < PARTS; p++) begin
       offered[p]      = '0;
       accept_count[p] = 0;
+      rsp_hold[p]     = 0;
       accept_first[p] = 0;
       accept_last[p]  = 0;
       stalled_slot[p] = '0;
