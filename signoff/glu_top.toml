@@ -100,59 +100,7 @@ reason = "scan flops are swapped and stitched after synthesis"
 
 [[mutants.keep]]
 module = "glu_part"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_req_queue"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_coalescer"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_lookup"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_miss_queue"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_bank_arbiter"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_crossbar"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_lane_state"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_rsp_queue"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_part_ctrl"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_bist"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_tag_ram"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_bank_ram"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
-
-[[mutants.keep]]
-module = "glu_rbuf_ram"
-reason = "part of the hardened partition, whose mutants its own testbench and configuration judge"
+reason = "the hardened partition, whose mutants its own testbench and configuration judge"
 
 # -----------------------------------------------------------------------------
 # Power
