@@ -241,6 +241,14 @@ is cleared at once, so no later lookup can hit it. A miss whose set has no
 eligible way waits in the miss queue and is sent to the top only once a way is
 reserved.
 
+The pseudo-LRU state of a set is a three-bit tree, cleared by reset, BIST and
+invalidate. Bit 0 points to a pair of ways (1 for ways 2 and 3), bit 1 to a way
+of the pair 0 and 1, and bit 2 to a way of the pair 2 and 3. Every hit at tag
+compare, replays included, and every victim choice turn the tree away from the
+way used: bit 0 is set to the inverse of the way's bit 1, and the bit of the
+way's pair to the inverse of the way's bit 0. When both happen in one set in
+one cycle, the hit is applied first.
+
 The miss is sent on ``miss_*``. A fill beat is registered at the port and
 matched in the next cycle against the entries that wait for that beat number.
 A matching beat writes its four words into the reserved way ahead of any read
@@ -832,9 +840,12 @@ the partition keeps the top's external delay plus 50 ps for the buffer and the
 channel. Miss and fill pins meet the spine flops in the channel north of the
 partition. Their budget covers the spine flop, its buffered run along the
 partition's span and the clock skew between the levels, and it is held to the
-550 ps that the top grants a crossing of the spine. The ``cfg_*`` and
-``rst_n`` pins are driven from flops in the top logic region over the central
-channel, up to about 600 um to column 3. The budgets in ``func`` are given in
+550 ps that the top grants a crossing of the spine. The ``cfg_*`` pins are
+driven from flops in the top logic region over the central channel, up to
+about 600 um to column 3. The reset gates ``req_ready``, ``rsp_valid`` and
+``miss_valid`` in the cycle in which it is low, so ``rst_n`` must arrive early.
+The top's last reset distribution flop is placed in the channel beside each
+partition's west pins, which gives ``rst_n`` a budget of 300 ps. The budgets in ``func`` are given in
 the following table. In ``shift`` and ``capture`` the same share of the period
 applies.
 
@@ -858,10 +869,14 @@ applies.
      - spine crossing
      - 550 ps
      - 49.5%
-   * - ``cfg_*``, ``rst_n``
+   * - ``cfg_*``
      - central channel run from the top logic region
      - 600 ps
      - 54.0%
+   * - ``rst_n``
+     - last distribution flop beside the west pins
+     - 300 ps
+     - 27.0%
    * - ``scan_in``, ``scan_out``
      - chain ends joined to the top's scan ports
      - 444 ps

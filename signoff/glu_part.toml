@@ -49,10 +49,15 @@ input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
-name      = ["cfg_*", "rst_n"]
+name      = ["cfg_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
 
 [[timing.port]]
 name       = ["req_*"]
@@ -67,10 +72,15 @@ input_pct  = [0.0, 49.5]
 output_pct = [0.0, 49.5]
 
 [[timing.port]]
-name       = ["cfg_*", "rst_n"]
+name       = ["cfg_*"]
 modes      = ["shift", "capture"]
 input_pct  = [0.0, 54.0]
 output_pct = [0.0, 54.0]
+
+[[timing.port]]
+name       = ["rst_n"]
+modes      = ["shift", "capture"]
+input_pct  = [0.0, 27.0]
 
 [[timing.port]]
 name       = ["scan_*"]

@@ -58,13 +58,13 @@ hierarchy -check -top $top_module
 
 synth -top $top_module -flatten -run :fine
 
-# Clock gates replace the enables of register groups. SE is tied low here and
-# joined to scan_en in the scan stage.
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min
-
 # No adder map, so that ABC sees the carry logic and maps it for delay
 synth -top $top_module -flatten -noabc -run fine:check
 opt -purge
+
+# Clock gates replace the enables of register groups. SE is tied low here and
+# joined to scan_en in the scan stage.
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min
 
 # Registers take the name of the signal that they hold, for equivalence.
 yosys rename -wire -suffix _reg {t:$_DFF*} {t:$_SDFF*} {t:$_DFFE*} {t:$_SDFFE*} {t:$_SDFFCE*} {t:$_ALDFF*} {t:$_DFFSR*}

@@ -79,8 +79,13 @@ set_output_delay {*}$outside -max 1237.5 [get_ports {miss_valid miss_addr*}]
 set_output_delay {*}$outside -min 0   [get_ports {miss_valid miss_addr*}]
 
 # Register bus and reset from the top logic region
-set_input_delay  {*}$outside -max 1350 [get_ports {rst_n cfg_sel cfg_we cfg_addr* cfg_wdata*}]
-set_input_delay  {*}$outside -min 0   [get_ports {rst_n cfg_sel cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay  {*}$outside -max 1350 [get_ports {cfg_sel cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay  {*}$outside -min 0   [get_ports {cfg_sel cfg_we cfg_addr* cfg_wdata*}]
+
+# The reset gates req_ready, rsp_valid and miss_valid in the same cycle, so
+# its budget is the short one of the last distribution flop beside the pin.
+set_input_delay  {*}$outside -max 675 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 set_output_delay {*}$outside -max 1350 [get_ports cfg_rdata*]
 set_output_delay {*}$outside -min 0   [get_ports cfg_rdata*]
 

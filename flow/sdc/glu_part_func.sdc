@@ -15,12 +15,14 @@
 #   fill_*                partition, its buffered run along the span and the
 #                         clock skew between the levels, held to the 550 ps
 #                         that the top grants a crossing of the spine
-#   cfg_*, rst_n  600 ps  a top flop in the top logic region and the central
+#   cfg_*         600 ps  a top flop in the top logic region and the central
 #                         channel run to column 3 (about 600 um, buffered)
+#   rst_n         300 ps  the last reset distribution flop of the top, placed
+#                         in the channel beside the partition's west pins
 #   scan_*        40 %    chain ends joined to the top's scan ports in test
 #
 # In shift and capture the same fractions of the period apply (45.0 %, 49.5 %,
-# 54.0 % and 40.0 %), as the top's test-mode budgets scale with the period.
+# 54.0 %, 27.0 % and 40.0 %), as the top's test-mode budgets scale with the period.
 
 source /opt/signoff/sdc.tcl
 
@@ -93,8 +95,13 @@ set_output_delay {*}$outside -max 550 [get_ports {miss_valid miss_addr*}]
 set_output_delay {*}$outside -min 0   [get_ports {miss_valid miss_addr*}]
 
 # Register bus and reset from the top logic region
-set_input_delay  {*}$outside -max 600 [get_ports {rst_n cfg_sel cfg_we cfg_addr* cfg_wdata*}]
-set_input_delay  {*}$outside -min 0   [get_ports {rst_n cfg_sel cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay  {*}$outside -max 600 [get_ports {cfg_sel cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay  {*}$outside -min 0   [get_ports {cfg_sel cfg_we cfg_addr* cfg_wdata*}]
+
+# The reset gates req_ready, rsp_valid and miss_valid in the same cycle, so
+# its budget is the short one of the last distribution flop beside the pin.
+set_input_delay  {*}$outside -max 300 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 set_output_delay {*}$outside -max 600 [get_ports cfg_rdata*]
 set_output_delay {*}$outside -min 0   [get_ports cfg_rdata*]
 

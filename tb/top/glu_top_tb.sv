@@ -43,6 +43,10 @@ module glu_top_tb;
   localparam int          RESET_CORE       = 2;
   localparam int          RESET_BOTH       = 3;
 
+  // Stray fill beat kinds are 0 (unknown id), 1 (early beat 1) and 2 (repeated
+  // beat 0). Kind INJECT_DIRECT + 2 * id + beat sends that beat with that id.
+  localparam int          INJECT_DIRECT    = 3;
+
   string       test_name;
   int          seed;
   int unsigned max_cycles;
@@ -327,6 +331,7 @@ module glu_top_tb;
   int unsigned cycle = 0;
   logic        checks_on    = 1'b0;
   logic        chaos        = 1'b0;
+  logic        models_off   = 1'b0;
 
   // Core reset tracking
   logic        rst_assert_pending  = 1'b0;
@@ -686,6 +691,12 @@ module glu_top_tb;
   function automatic logic try_inject();
     int kind;
     kind = inject_q[0];
+    if (kind >= INJECT_DIRECT) begin
+      send_beat((kind - INJECT_DIRECT) / 2, (kind - INJECT_DIRECT) % 2, {8{$urandom}});
+      void'(inject_q.pop_front());
+      injected_sent++;
+      return 1'b1;
+    end
     /* verilator unroll_disable */
     for (int n = 0; n < MT_ENTRIES; n++) begin
       int id;
@@ -797,6 +808,19 @@ module glu_top_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (!models_off)
+      core_clock_step();
+
+    if (cycle >= max_cycles) begin
+      $display("ERROR watchdog: %0d cycles reached in test %s", cycle, test_name);
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+  end
+
+  // The scan shift sequence drives the core and memory ports itself, so it
+  // turns this step off while the partitions run on the shift phases.
+  task automatic core_clock_step();
 
     // Reset schedule
     if (rst_assert_pending && cycle >= rst_assert_at) begin
@@ -839,13 +863,7 @@ module glu_top_tb;
                            p, s, flight[p][s][0].accept_cycle));
       end
     end
-
-    if (cycle >= max_cycles) begin
-      $display("ERROR watchdog: %0d cycles reached in test %s", cycle, test_name);
-      $display("BENCH FAIL: watchdog");
-      $finish;
-    end
-  end
+  endtask
 
   // ===========================================================================
   // Register port requester and monitor
@@ -1536,9 +1554,41 @@ module glu_top_tb;
   task automatic test_table_full();
     logic [31:0] value;
     int          settled;
+    int          waited;
+    int          requests_before;
     wait_drain();
     fill_hold = 1'b1;
+
+    // Every entry allocated while mem_req_ready is low, so none is issued
+    mem_ready_pct   = 0;
+    requests_before = mem_requests;
     traffic(2, 32'h0070000, 4000, 100, 0, 0);
+    waited = 0;
+    value  = '0;
+    while (value[5:0] != 6'(MT_ENTRIES) && waited < 40) begin
+      reg_read(REG_TABLE, value);
+      waited++;
+    end
+    if (value[5:0] != 6'(MT_ENTRIES))
+      fail($sformatf("TABLE reads %0d entries in use with mem_req_ready low, expected %0d", value[5:0], MT_ENTRIES));
+    if (mem_requests != requests_before)
+      fail($sformatf("%0d memory requests taken with mem_req_ready low", mem_requests - requests_before));
+
+    // Both beats for every id, none of which is issued, are dropped
+    reg_write(REG_FILL_DROPS, 32'h0);
+    /* verilator unroll_disable */
+    for (int id = 0; id < MT_ENTRIES; id++) begin
+      inject_q.push_back(INJECT_DIRECT + 2 * id);
+      inject_q.push_back(INJECT_DIRECT + 2 * id + 1);
+    end
+    while (inject_q.size() > 0)
+      @(posedge clk);
+    cycles(8);
+    reg_expect(REG_FILL_DROPS, 32'h0000_FFFF, 32'(2 * MT_ENTRIES), "FILL_DROPS after beats for entries not yet issued");
+    reg_expect(REG_TABLE, 32'h0000_013F, 32'(MT_ENTRIES), "TABLE after beats for entries not yet issued");
+
+    // Then all 32 issued and held outstanding
+    mem_ready_pct = 100;
     settled = 0;
     while (settled < 40) begin
       @(posedge clk);
@@ -1981,6 +2031,171 @@ module glu_top_tb;
     for (int p = 0; p < PARTS; p++)
       reg_expect(REG_PART_STATUS + 8'(p), 32'hFFFF_0003, 32'h0000_0002, "PART_STATUS after BIST");
     traffic(4, 32'h00D0000, 160, 70, 0, 20);
+    wait_idle();
+    test_shift_phases();
+  endtask
+
+  // ===========================================================================
+  // Scan shift phases
+  // ===========================================================================
+
+  localparam int SHIFT_EDGES     = 32;
+  localparam int CHAIN_FLOPS_MAX = 300;
+
+  // Edges are counted from the first with scan_en high, and shift_ph<k>
+  // passes edge k of every four. The ports are sampled while test_clk is low.
+  logic [PARTS-1:0] shift_ready [SHIFT_EDGES];
+  logic [PARTS-1:0] shift_rsp   [SHIFT_EDGES];
+
+  task automatic shift_sample(int edge_index);
+    @(posedge test_clk);
+    @(negedge test_clk);
+    shift_ready[edge_index] = req_ready;
+    shift_rsp[edge_index]   = rsp_valid;
+  endtask
+
+  // Scan chains are not stitched in the RTL, so the phases are seen through
+  // functional flops. rst_n reaches every req_ready through the top's
+  // distribution flop, and requests move req_ready and rsp_valid only at the
+  // partition's own edges.
+  task automatic shift_columns();
+    int               changes [PARTS];
+    logic [PARTS-1:0] start_ready;
+
+    // rst_n falls after edge 5 and rises after edge 13, so the distribution
+    // flop takes it at edges 8 and 16
+    /* verilator unroll_disable */
+    for (int e = 0; e < SHIFT_EDGES; e++) begin
+      shift_sample(e);
+      if (e == 5)
+        rst_n = 1'b0;
+      if (e == 13)
+        rst_n = 1'b1;
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++) begin
+      if (!shift_ready[7][p] || shift_ready[8][p])
+        fail($sformatf("shift: core%0d req_ready %0d at edge 7 and %0d at edge 8, rst_n taken on shift_ph0 at edge 8 expected",
+                       p, shift_ready[7][p], shift_ready[8][p]));
+      /* verilator unroll_disable */
+      for (int e = 9; e < 16; e++)
+        if (shift_ready[e][p])
+          fail($sformatf("shift: core%0d req_ready high at edge %0d, before the release at edge 16", p, e));
+      if (!shift_ready[31][p])
+        fail($sformatf("shift: core%0d req_ready still low 16 edges after the release", p));
+      /* verilator unroll_disable */
+      for (int e = 16; e < 32; e++)
+        if (shift_ready[e][p] && !shift_ready[e - 1][p] && e % 4 != 0 && e % 4 != p % 4)
+          fail($sformatf("shift: core%0d req_ready rose at edge %0d, which clocks neither the top nor column %0d",
+                         p, e, p % 4));
+    end
+
+    // Mask-0 requests on one slot, with rsp_ready low. The first beat is
+    // never taken, so the queue fills and req_ready falls.
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++) begin
+      req_addr[p]  = '0;
+      req_mask[p]  = '0;
+      req_slot[p]  = 5'd17;
+      req_valid[p] = 1'b1;
+      changes[p]   = 0;
+    end
+    start_ready = req_ready;
+    /* verilator unroll_disable */
+    for (int e = 0; e < SHIFT_EDGES; e++) begin
+      shift_sample(e);
+      /* verilator unroll_disable */
+      for (int p = 0; p < PARTS; p++) begin
+        if (shift_ready[e][p] != (e == 0 ? start_ready[p] : shift_ready[e - 1][p]) ||
+            shift_rsp[e][p] != (e == 0 ? 1'b0 : shift_rsp[e - 1][p])) begin
+          changes[p]++;
+          if ((e + SHIFT_EDGES) % 4 != p % 4)
+            fail($sformatf("shift: core%0d port changed at edge %0d, not an edge of shift_ph%0d", p, e + SHIFT_EDGES, p % 4));
+        end
+      end
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++) begin
+      if (!shift_rsp[31][p] || shift_ready[31][p])
+        fail($sformatf("shift: core%0d rsp_valid %0d and req_ready %0d after 32 edges of mask-0 requests, 1 and 0 expected",
+                       p, shift_rsp[31][p], shift_ready[31][p]));
+    end
+    note($sformatf("shift: port changes by partition %0d %0d %0d %0d %0d %0d %0d %0d",
+                   changes[0], changes[1], changes[2], changes[3], changes[4], changes[5], changes[6], changes[7]));
+  endtask
+
+  // The macros are off while scan_en is high, so the unit is reset in func
+  // mode afterwards.
+  task automatic test_shift_phases();
+    logic               stitched;
+    logic [CHAINS-1:0]  last_out;
+    wait_idle();
+
+    // Ports held by this sequence
+    @(negedge clk);
+    models_off     = 1'b1;
+    req_valid      = '0;
+    rsp_ready      = '0;
+    mem_req_ready  = 1'b0;
+    mem_fill_valid = 1'b0;
+
+    // Capture, then shift after one test_clk edge with scan_en low
+    test_mode = 1'b1;
+    repeat (3) @(negedge test_clk);
+    scan_en = 1'b1;
+    note("shift mode, test_clk at 2.5 ns");
+
+    // Ones shifted through every chain reach scan_out only in a netlist with
+    // stitched chains, and the old chain contents leave on the phase edges
+    // meanwhile. There every top flop, the reset distribution flop and the
+    // register port among them, takes chain data, so the functional checks
+    // below are left out. The flush is a whole number of phase rounds, so
+    // the edge count below keeps its phase.
+    reg_checks_on = 1'b0;
+    scan_in       = '1;
+    last_out      = scan_out;
+    /* verilator unroll_disable */
+    for (int e = 0; e < 4 * (CHAIN_FLOPS_MAX + 4); e++) begin
+      @(posedge test_clk);
+      @(negedge test_clk);
+      if (e % 4 != 0 && scan_out[PARTS*PART_CHAINS +: TOP_CHAINS] !== last_out[PARTS*PART_CHAINS +: TOP_CHAINS])
+        fail($sformatf("shift: a top chain output changed at edge %0d, not a shift_ph0 edge", e));
+      /* verilator unroll_disable */
+      for (int p = 0; p < PARTS; p++)
+        if (e % 4 != p % 4 && scan_out[PART_CHAINS*p +: PART_CHAINS] !== last_out[PART_CHAINS*p +: PART_CHAINS])
+          fail($sformatf("shift: a chain output of partition %0d changed at edge %0d, not a shift_ph%0d edge", p, e, p % 4));
+      last_out = scan_out;
+    end
+    stitched = |scan_out;
+    scan_in  = '0;
+    if (stitched)
+      note("shift: scan chains are stitched, so only the chain outputs were checked");
+    else
+      shift_columns();
+
+    // Back to func through capture, with both resets
+    @(negedge test_clk);
+    scan_en = 1'b0;
+    rst_n   = 1'b0;
+    repeat (4) @(negedge test_clk);
+    req_valid = '0;
+    @(negedge clk);
+    test_mode  = 1'b0;
+    models_off = 1'b0;
+    reg_rst_pending = 1'b1;
+    reg_rst_at      = reg_cycle + 1;
+    reg_rel_pending = 1'b1;
+    reg_rel_at      = reg_rst_at + REG_RESET_CYCLES;
+    core_reset(1);
+    while (reg_rst_pending || reg_rel_pending)
+      @(posedge clk);
+    reg_checks_on = 1'b1;
+    reg_expect(REG_ID, '1, ID_VALUE, "ID after shift");
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      reg_expect(REG_PART_STATUS + 8'(p), 32'h0000_0017, 32'h0000_0010, "PART_STATUS after shift and reset");
+    wait_drain();
+    traffic(4, 32'h00D4000, 96, 70, 0, 20);
     wait_idle();
   endtask
 
