@@ -50,9 +50,9 @@ xcheck:
 	bash scripts/reset_xcheck.sh glu_top
 
 # Own checks, each run once on a bad input that must fail
-checks-selftest:
+checks-selftest: part-place
 	bash scripts/reset_xcheck.sh --selftest
-	bash scripts/check_floorplan.sh --selftest
+	bash scripts/check_floorplan.sh --selftest build/glu_part/5_place.odb
 
 # -----------------------------------------------------------------------------
 # Early sign-off on the placed partition and the synthesized top
@@ -74,4 +74,4 @@ early-top: top-synth
 
 .PHONY: ci
 
-ci: model-check xcheck checks-selftest bench mutants part-place part-check early
+ci: model-check xcheck bench mutants part-place part-check checks-selftest early

@@ -38,7 +38,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-# run_openroad DESIGN STAGE: a stage script, its log and its runtime
+# run_openroad DESIGN STAGE: a stage script, its log and its runtime. A
+# failed stage removes its target, so that a stale checkpoint is never taken
+# up by the next run.
 define run_openroad
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@echo "openroad $(2) for $(1)"
@@ -46,7 +48,7 @@ define run_openroad
 	DESIGN=$(1) BUILD_DIR=build/$(1) SETTINGS=$($(1)_SETTINGS) \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 	  -log build/$(1)/logs/$(2).log $(FLOW_SCRIPTS)/$(2).tcl > /dev/null \
-	  || { grep -v 'ODB-0227' build/$(1)/logs/$(2).log | tail -20; exit 1; }; \
+	  || { grep -v 'ODB-0227' build/$(1)/logs/$(2).log | tail -20; rm -f $@; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtime.txt
 endef
 
@@ -56,7 +58,7 @@ define run_yosys
 	@start=$$(date +%s); \
 	DESIGN=$(1) BUILD_DIR=build/$(1) SETTINGS=$($(1)_SETTINGS) RTL_FILES="$($(1)_RTL)" \
 	  $(YOSYS) -q -l build/$(1)/logs/synth.log -c $(FLOW_SCRIPTS)/synth.tcl > /dev/null \
-	  || { grep -i -B2 -A8 'error' build/$(1)/logs/synth.log | tail -30; exit 1; }; \
+	  || { grep -i -B2 -A8 'error' build/$(1)/logs/synth.log | tail -30; rm -f $@; exit 1; }; \
 	echo "synth $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtime.txt
 endef
 

@@ -15,17 +15,18 @@ run_check() {
 }
 
 if [[ ${1:-} != --selftest ]]; then
-  [[ $# -eq 2 ]] || { echo "usage: $0 ODB SETTINGS | --selftest"; exit 2; }
+  [[ $# -eq 2 ]] || { echo "usage: $0 ODB SETTINGS | --selftest [ODB]"; exit 2; }
   [[ -f $1 ]] || { echo "FAIL: $1 not found"; exit 1; }
   run_check "$1" "$2"
   exit
 fi
 
 # Self test: every bad input must fail its own item, which passes on the
-# placed partition. The placed partition is built first if it is missing.
-odb=build/glu_part/5_place.odb
+# placed partition. The placed partition is brought up to date first, unless
+# a database is named.
+odb=${2:-build/glu_part/5_place.odb}
 settings=flow/settings/glu_part.tcl
-make -s part-place
+[[ $# -ge 2 ]] || make -s part-place
 clean=$(run_check "$odb" "$settings" || true)
 echo "$clean"
 

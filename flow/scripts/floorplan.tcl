@@ -62,7 +62,7 @@ proc ports_of {name} {
   foreach bterm [$::block getBTerms] {
     set port [$bterm getName]
     if {$port eq $name} { return [list $port] }
-    if {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\[0-9\]+)\\\]$" $port -> bit]} {
+    if {[regexp {^(.+)\[([0-9]+)\]$} $port -> base bit] && $base eq $name} {
       lappend found [list $bit $port]
     }
   }
@@ -132,7 +132,7 @@ proc macros_of {masters path} {
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ni $masters} continue
     if {![string match $path [$inst getName]]} continue
-    regexp {\[([0-9]+)\]} [$inst getName] -> number
+    regexp {\[([0-9]+)\\?\]} [$inst getName] -> number
     lappend found [list [expr {[info exists number] ? $number : 0}] [$inst getName] $inst]
     unset -nocomplain number
   }

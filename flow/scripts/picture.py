@@ -13,7 +13,10 @@ build = sys.argv[1]
 stage = sys.argv[2]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
-# LEFs of the kit, read in place
+# -----------------------------------------------------------------------------
+# Placed design
+# -----------------------------------------------------------------------------
+
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 lefs += sorted(glob.glob(os.path.join(platform, "lef", "fake*.lef")))
@@ -21,15 +24,74 @@ lefs += sorted(glob.glob(os.path.join(platform, "lef", "fake*.lef")))
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.cell_outline_layer = "OUTLINE (1000/0)"
+
+# Cell sizes from the LEFs, since the views as read hold no outline
+sizes = {}
+for lef in lefs:
+    name = None
+    with open(lef) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+
+placed = db.Layout()
+placed.read(os.path.join(build, stage + ".def"), options)
+design = placed.top_cell()
+
+# -----------------------------------------------------------------------------
+# Boxes by kind
+# -----------------------------------------------------------------------------
+
+# The picture is redrawn from instance boxes alone, since the supply straps
+# and the empty views of the library cells would hide the placement.
+picture = db.Layout()
+picture.dbu = placed.dbu
+canvas = picture.create_cell("picture")
+die_layer = picture.layer(1, 0)
+cell_layer = picture.layer(2, 0)
+tap_layer = picture.layer(3, 0)
+macro_layer = picture.layer(4, 0)
+
+canvas.shapes(die_layer).insert(design.bbox())
+for inst in design.each_inst():
+    name = inst.cell.name
+    if name not in sizes:
+        continue
+    width, height = sizes[name]
+    box = db.Box(0, 0, round(width / placed.dbu), round(height / placed.dbu)).transformed(inst.trans)
+    if name.startswith("fake"):
+        canvas.shapes(macro_layer).insert(box)
+    elif name.startswith("TAPCELL"):
+        canvas.shapes(tap_layer).insert(box)
+    else:
+        canvas.shapes(cell_layer).insert(box)
+
+# -----------------------------------------------------------------------------
+# Image
+# -----------------------------------------------------------------------------
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.load_layout(os.path.join(build, stage + ".def"), options, True)
-view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
-view.add_missing_layers()
+boxes = os.path.join(build, "reports", stage + "_picture.oas")
+picture.write(boxes)
+view.load_layout(boxes, True)
+view.clear_layers()
+
+for layer, fill, frame, pattern in ((die_layer, 0xffffff, 0x000000, 1),
+                                    (cell_layer, 0x6f9fd8, 0x3f6fa8, 0),
+                                    (tap_layer, 0x9a9a9a, 0x6a6a6a, 0),
+                                    (macro_layer, 0xe8a33c, 0x8a5a10, 0)):
+    props = lay.LayerPropertiesNode()
+    props.source_layer_index = layer
+    props.fill_color = fill
+    props.frame_color = frame
+    props.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), props)
+
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.path.join(build, "reports", stage + ".png"), 1600, 820)

@@ -9,7 +9,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set boxes {}
 foreach name {{fill_data[0]} {rsp_data[0]}} {
   set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
-  lappend boxes [list $name [$box xMin] [$box yMax] [$box dx] [$box dy] [[$box getTechLayer] getName]]
+  lappend boxes [list $name [$box xMin] [$box yMax] [$box getDX] [$box getDY] [[$box getTechLayer] getName]]
 }
 foreach this $boxes other [lreverse $boxes] {
   lassign $this name - - width height layer
