@@ -6,6 +6,7 @@ source flow/scripts/common.tcl
 
 load_libraries
 read_db $build/4_pdn.odb
+set ::glu_flow 1
 read_constraints [list $sdc_flow]
 source $platform/setRC.tcl
 

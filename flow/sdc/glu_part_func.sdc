@@ -42,9 +42,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # -----------------------------------------------------------------------------
 
-# Functional mode: test clocking and scan shift are off.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode: test clocking and scan shift are off. Placement reads this
+# file with ::glu_flow set and leaves scan_en free, because repair skips a net
+# held constant and would leave the scan enable tree unbuffered.
+if {![info exists ::glu_flow] || !$::glu_flow} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # -----------------------------------------------------------------------------
 # Derates and loads
@@ -104,6 +108,12 @@ set_input_delay  {*}$outside -max 300 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 set_output_delay {*}$outside -max 600 [get_ports cfg_rdata*]
 set_output_delay {*}$outside -min 0   [get_ports cfg_rdata*]
+
+# Test controls, timed only while placement leaves them free
+if {[info exists ::glu_flow] && $::glu_flow} {
+  set_input_delay {*}$outside -max 444 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -min 0   [get_ports {test_mode scan_en}]
+}
 
 # Scan chain ends
 set_input_delay  {*}$outside -max 444 [get_ports scan_in*]

@@ -8,7 +8,6 @@ module glu_bank_ram #(
 ) (
   input  logic             clk,
   input  logic             scan_en,
-  input  logic             bist_active,
 
   // Word read and fill write
   input  logic             en,
@@ -29,11 +28,14 @@ module glu_bank_ram #(
   logic [ROW_W-1:0] addr_sel;
   logic [63:0]      wdata_sel;
 
-  // Source select, enable held off in shift
-  assign ce        = ~scan_en & (bist_active ? bist_en : en);
-  assign we_sel    = bist_active ? bist_we : we;
-  assign addr_sel  = bist_active ? bist_addr : addr;
-  assign wdata_sel = bist_active ? bist_wdata : wdata;
+  // Source select, enable held off in shift. The BIST side takes the macro in
+  // every cycle that it enables it. The functional side is drained and idle
+  // for the whole BIST run, so the select needs no flop of its own, which
+  // would drive every multiplexer of every macro.
+  assign ce        = ~scan_en & (en | bist_en);
+  assign we_sel    = bist_en ? bist_we : we;
+  assign addr_sel  = bist_en ? bist_addr : addr;
+  assign wdata_sel = bist_en ? bist_wdata : wdata;
 
   // Macro by bank count: 256 rows at four banks, 128 rows at eight
   if (ROWS == 256) begin : g_macro

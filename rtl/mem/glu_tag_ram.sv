@@ -5,7 +5,6 @@
 module glu_tag_ram (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        bist_active,
 
   // Lookup and tag write
   input  logic        rd_en,
@@ -31,13 +30,16 @@ module glu_tag_ram (
   logic [45:0] wdata;
   logic [45:0] wmask;
 
-  // Source select, enables held off in shift
-  assign ren   = ~scan_en & (bist_active ? bist_rd_en : rd_en);
-  assign raddr = bist_active ? bist_rd_addr : rd_addr;
-  assign wen   = ~scan_en & (bist_active ? bist_wr_en : wr_en);
-  assign waddr = bist_active ? bist_wr_addr : wr_addr;
-  assign wdata = bist_active ? bist_wr_data : wr_data;
-  assign wmask = bist_active ? {46{1'b1}} : wr_mask;
+  // Source select, enables held off in shift. Each BIST port takes its macro
+  // port in every cycle that it enables it. The functional side is drained
+  // and idle for the whole BIST run, so the select needs no flop of its own,
+  // which would drive every multiplexer of every macro.
+  assign ren   = ~scan_en & (rd_en | bist_rd_en);
+  assign raddr = bist_rd_en ? bist_rd_addr : rd_addr;
+  assign wen   = ~scan_en & (wr_en | bist_wr_en);
+  assign waddr = bist_wr_en ? bist_wr_addr : wr_addr;
+  assign wdata = bist_wr_en ? bist_wr_data : wr_data;
+  assign wmask = bist_wr_en ? {46{1'b1}} : wr_mask;
 
   fakeregfile_32x46 u_macro (
     .rclk      (clk),

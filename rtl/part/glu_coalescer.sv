@@ -13,11 +13,13 @@ module glu_coalescer
   input  logic [LANES*ADDR_W-1:0]  head_addr,
   input  logic [LANES-1:0]         head_mask,
   input  logic [SLOT_W-1:0]        head_slot,
+  input  logic [LANES*(LANES-1)/2-1:0] head_pairs,
   output logic                     head_pop,
 
   // Warp slot state
   input  logic [SLOTS-1:0]         slot_busy,
   output logic                     warp_start,
+  output logic                     warp_load,
 
   // Line request
   input  logic                     issue_allow,
@@ -70,14 +72,17 @@ module glu_coalescer
     end
   end
 
-  // Lane pairs on one line, from the stable queue head and outside the loop
+  // Lane pairs on one line, compared when the request was queued
   always_comb begin
+    int p;
+    p = 0;
     for (int i = 0; i < LANES; i++) begin
       same_line[i][i] = 1'b1;
       for (int j = 0; j < LANES; j++) begin
         if (j > i) begin
-          same_line[i][j] = (lane_line[i] == lane_line[j]);
-          same_line[j][i] = same_line[i][j];
+          same_line[i][j] = head_pairs[p];
+          same_line[j][i] = head_pairs[p];
+          p++;
         end
       end
     end
@@ -99,6 +104,7 @@ module glu_coalescer
   assign issue_lanes = group;
   assign issue_slot  = head_slot;
   assign warp_start  = active & ~started & (empty_warp | issue);
+  assign warp_load   = active & ~started;
   assign head_pop    = (active & empty_warp) | (issue & (pending_next == '0));
 
   always_ff @(posedge clk) begin

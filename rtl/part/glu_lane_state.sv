@@ -11,6 +11,7 @@ module glu_lane_state
 
   // Warp start from the coalescer
   input  logic                     start,
+  input  logic                     load,
   input  logic [SLOT_W-1:0]        start_slot,
   input  logic [LANES-1:0]         start_mask,
   output logic [SLOTS-1:0]         slot_busy,
@@ -25,10 +26,12 @@ module glu_lane_state
   input  logic                     read_room,
   output logic                     read,
   output logic [5:0]               read_addr,
-  output logic [SLOT_W-1:0]        read_slot,
-  output logic                     read_half,
-  output logic [HALF_LANES-1:0]    read_mask,
-  output logic                     read_last,
+
+  // Beat of the read issued in the previous cycle
+  output logic [SLOT_W-1:0]        beat_slot,
+  output logic                     beat_half,
+  output logic [HALF_LANES-1:0]    beat_mask,
+  output logic                     beat_last,
 
   // Response handshake
   input  logic                     release_valid,
@@ -71,6 +74,8 @@ module glu_lane_state
   logic              take_upper;
   logic [SLOTS-1:0]  chosen;
   logic [SLOTS-1:0]  below;
+  logic [SLOT_W-1:0] read_slot;
+  logic              read_half;
 
   assign upper_eligible = eligible & upper;
 
@@ -93,19 +98,27 @@ module glu_lane_state
   always_comb begin
     read_slot = '0;
     read_half = 1'b0;
-    read_mask = '0;
-    read_last = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
       read_slot = read_slot | (SLOT_W'(s) & {SLOT_W{chosen[s]}});
       read_half = read_half | (chosen[s] & ~ready_first[s]);
-      read_mask = read_mask | ({HALF_LANES{chosen[s]}} &
-                  (ready_first[s] ? mask[s][HALF_LANES-1:0] : mask[s][LANES-1:HALF_LANES]));
-      read_last = read_last | (chosen[s] & (~ready_first[s] | ~need_second[s]));
     end
   end
 
   assign read      = (eligible != '0) & read_room;
   assign read_addr = {read_slot, read_half};
+
+  // Beat mask and last flag are looked up in the cycle after the read, from
+  // the registered slot, to keep them off the read select. The slot is busy
+  // until its last beat has left, so its masks cannot change in between.
+  always_ff @(posedge clk) begin
+    if (read) begin
+      beat_slot <= read_slot;
+      beat_half <= read_half;
+    end
+  end
+
+  assign beat_mask = beat_half ? mask[beat_slot][LANES-1:HALF_LANES] : mask[beat_slot][HALF_LANES-1:0];
+  assign beat_last = beat_half | ~need_second[beat_slot];
 
   // The slots above the one read take priority next.
   always_ff @(posedge clk) begin
@@ -185,10 +198,13 @@ module glu_lane_state
     end
   end
 
-  // Lane masks have no reset, because every warp start writes them.
+  // Lane masks have no reset, because every warp start writes them. They are
+  // loaded in every cycle that the head warp waits to start, so that the
+  // enable does not wait for the coalescer's credit check. The slot is free
+  // then, so nothing reads or writes its masks.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (start && start_slot == SLOT_W'(s)) begin
+      if (load && start_slot == SLOT_W'(s)) begin
         mask[s]        <= start_mask;
         outstanding[s] <= start_mask;
       end else if (write && write_slot == SLOT_W'(s)) begin

@@ -330,17 +330,38 @@ module glu_miss_queue
 
   // A replay is staged in a register so that the line request register is
   // loaded from flops. The waiting place is freed when the replay is staged.
-  logic [WAIT_W-1:0] replay_wait;
-  logic              replay_found;
-  logic              replay_load;
+  logic [WAIT_SLOTS-1:0] wait_replay;
+  logic [WAIT_W-1:0]     replay_wait;
+  logic                  replay_found;
+  logic                  replay_load;
 
   always_comb begin
     replay_wait  = '0;
     replay_found = 1'b0;
     for (int w = WAIT_SLOTS - 1; w >= 0; w--) begin
-      if (wait_valid[w] && state[wait_entry[w]] == ST_REPLAY) begin
+      if (wait_replay[w]) begin
         replay_wait  = WAIT_W'(w);
         replay_found = 1'b1;
+      end
+    end
+  end
+
+  // wait_replay[w] equals wait_valid[w] & (state[wait_entry[w]] == ST_REPLAY)
+  // in every cycle. It is kept as a flop so that the replay select does not
+  // start with an entry state lookup for each of the sixteen places.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_replay <= '0;
+    end else begin
+      for (int w = 0; w < WAIT_SLOTS; w++) begin
+        if (new_miss && alloc_wait == WAIT_W'(w)) begin
+          wait_replay[w] <= merge & ((state[merge_entry] == ST_REPLAY) |
+                                     (tag_write & (tag_entry == merge_entry)));
+        end else if (replay_load && replay_wait == WAIT_W'(w)) begin
+          wait_replay[w] <= 1'b0;
+        end else if (wait_valid[w] && tag_write && tag_entry == wait_entry[w]) begin
+          wait_replay[w] <= 1'b1;
+        end
       end
     end
   end

@@ -64,7 +64,6 @@ module glu_part
   logic              idle;
   logic              bist_start;
   logic              bist_done;
-  logic              bist_active;
   logic [FAIL_W-1:0] bist_fail;
   logic              count_hit;
   logic              count_miss;
@@ -97,10 +96,12 @@ module glu_part
   logic [LANES*ADDR_W-1:0]  head_addr;
   logic [LANES-1:0]         head_mask;
   logic [SLOT_W-1:0]        head_slot;
+  logic [LANES*(LANES-1)/2-1:0] head_pairs;
   logic                     head_pop;
   logic                     req_empty;
   logic [SLOTS-1:0]         slot_busy;
   logic                     warp_start;
+  logic                     warp_load;
   logic                     new_allow;
   logic                     new_valid;
   logic [LINE_W-1:0]        new_line;
@@ -121,6 +122,7 @@ module glu_part
     .head_addr  (head_addr),
     .head_mask  (head_mask),
     .head_slot  (head_slot),
+    .head_pairs (head_pairs),
     .head_pop   (head_pop),
     .empty      (req_empty)
   );
@@ -132,9 +134,11 @@ module glu_part
     .head_addr     (head_addr),
     .head_mask     (head_mask),
     .head_slot     (head_slot),
+    .head_pairs    (head_pairs),
     .head_pop      (head_pop),
     .slot_busy     (slot_busy),
     .warp_start    (warp_start),
+    .warp_load     (warp_load),
     .issue_allow   (new_allow),
     .issue         (new_valid),
     .issue_line    (new_line),
@@ -395,10 +399,10 @@ module glu_part
   logic                    rbuf_rd_en;
   logic [5:0]              rbuf_rd_addr;
   logic [4*64-1:0]         rbuf_rd_data;
-  logic [SLOT_W-1:0]       read_slot;
-  logic                    read_half;
-  logic [HALF_LANES-1:0]   read_mask;
-  logic                    read_last;
+  logic [SLOT_W-1:0]       beat_slot;
+  logic                    beat_half;
+  logic [HALF_LANES-1:0]   beat_mask;
+  logic                    beat_last;
   logic                    release_valid;
   logic [SLOT_W-1:0]       release_slot;
   logic                    lanes_idle;
@@ -409,6 +413,7 @@ module glu_part
     .rst_n         (rst_n),
     .clear_state   (clear_state),
     .start         (warp_start),
+    .load          (warp_load),
     .start_slot    (head_slot),
     .start_mask    (head_mask),
     .slot_busy     (slot_busy),
@@ -419,10 +424,10 @@ module glu_part
     .read_room     (read_room),
     .read          (rbuf_rd_en),
     .read_addr     (rbuf_rd_addr),
-    .read_slot     (read_slot),
-    .read_half     (read_half),
-    .read_mask     (read_mask),
-    .read_last     (read_last),
+    .beat_slot     (beat_slot),
+    .beat_half     (beat_half),
+    .beat_mask     (beat_mask),
+    .beat_last     (beat_last),
     .release_valid (release_valid),
     .release_slot  (release_slot),
     .idle          (lanes_idle)
@@ -433,10 +438,10 @@ module glu_part
     .rst_n         (rst_n),
     .read_room     (read_room),
     .read          (rbuf_rd_en),
-    .read_slot     (read_slot),
-    .read_half     (read_half),
-    .read_mask     (read_mask),
-    .read_last     (read_last),
+    .beat_slot     (beat_slot),
+    .beat_half     (beat_half),
+    .beat_mask     (beat_mask),
+    .beat_last     (beat_last),
     .read_data     (rbuf_rd_data),
     .rsp_valid     (rsp_valid),
     .rsp_ready     (rsp_ready),
@@ -478,7 +483,7 @@ module glu_part
     .busy         (),
     .done_pulse   (bist_done),
     .fail         (bist_fail),
-    .bist_active  (bist_active),
+    .bist_active  (),
     .tag_rd_en    (bist_tag_rd_en),
     .tag_rd_addr  (bist_tag_rd_addr),
     .tag_wr_en    (bist_tag_wr_en),
@@ -505,7 +510,6 @@ module glu_part
   glu_tag_ram u_tag_ram0 (
     .clk          (clk),
     .scan_en      (scan_en),
-    .bist_active  (bist_active),
     .rd_en        (tag_rd_en),
     .rd_addr      (tag_rd_addr),
     .rd_data      (tag_rd_data[0 +: 46]),
@@ -523,7 +527,6 @@ module glu_part
   glu_tag_ram u_tag_ram1 (
     .clk          (clk),
     .scan_en      (scan_en),
-    .bist_active  (bist_active),
     .rd_en        (tag_rd_en),
     .rd_addr      (tag_rd_addr),
     .rd_data      (tag_rd_data[46 +: 46]),
@@ -544,7 +547,6 @@ module glu_part
     ) u_bank_ram (
       .clk         (clk),
       .scan_en     (scan_en),
-      .bist_active (bist_active),
       .en          (bank_en[b]),
       .we          (bank_we[b]),
       .addr        (bank_addr[ROW_W*b +: ROW_W]),
@@ -561,7 +563,6 @@ module glu_part
     glu_rbuf_ram u_rbuf_ram (
       .clk          (clk),
       .scan_en      (scan_en),
-      .bist_active  (bist_active),
       .rd_en        (rbuf_rd_en),
       .rd_addr      (rbuf_rd_addr),
       .rd_data      (rbuf_rd_data[64*m +: 64]),

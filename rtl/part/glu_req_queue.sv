@@ -21,12 +21,14 @@ module glu_req_queue
   output logic [LANES*ADDR_W-1:0]  head_addr,
   output logic [LANES-1:0]         head_mask,
   output logic [SLOT_W-1:0]        head_slot,
+  output logic [LANES*(LANES-1)/2-1:0] head_pairs,
   input  logic                     head_pop,
 
   output logic                     empty
 );
 
-  localparam int ENTRY_W = LANES*ADDR_W + LANES + SLOT_W;
+  localparam int PAIRS   = LANES*(LANES-1)/2;
+  localparam int ENTRY_W = LANES*ADDR_W + LANES + SLOT_W + PAIRS;
 
   // Two entries in a ring. A pop only moves the read pointer, so the
   // coalescer's last issue does not reload 533 flops in the same cycle.
@@ -36,6 +38,7 @@ module glu_req_queue
   logic               write_pointer;
   logic               push;
   logic [ENTRY_W-1:0] head_entry;
+  logic [PAIRS-1:0]   req_pairs;
 
   // Ready is gated by the reset input so that nothing is taken while the partition is in reset.
   assign req_ready = rst_n & ~hold & ~valid[write_pointer];
@@ -63,10 +66,26 @@ module glu_req_queue
     end
   end
 
+  // Lane pairs on one line, bit p for lanes i < j in row order. They are
+  // compared on the way in and stored with the entry, so that the
+  // coalescer loop starts from flops behind the head select.
+  always_comb begin
+    int p;
+    p = 0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (j > i) begin
+          req_pairs[p] = req_addr[ADDR_W*i+6 +: LINE_W] == req_addr[ADDR_W*j+6 +: LINE_W];
+          p++;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (push && write_pointer == e[0]) begin
-        entry[e] <= {req_slot, req_mask, req_addr};
+        entry[e] <= {req_pairs, req_slot, req_mask, req_addr};
       end
     end
   end
@@ -76,6 +95,7 @@ module glu_req_queue
   assign head_addr  = head_entry[0 +: LANES*ADDR_W];
   assign head_mask  = head_entry[LANES*ADDR_W +: LANES];
   assign head_slot  = head_entry[LANES*ADDR_W+LANES +: SLOT_W];
+  assign head_pairs = head_entry[LANES*ADDR_W+LANES+SLOT_W +: PAIRS];
   assign empty      = valid == '0;
 
 endmodule

@@ -11,10 +11,10 @@ module glu_rsp_queue
   // Return buffer read in flight
   output logic                     read_room,
   input  logic                     read,
-  input  logic [SLOT_W-1:0]        read_slot,
-  input  logic                     read_half,
-  input  logic [HALF_LANES-1:0]    read_mask,
-  input  logic                     read_last,
+  input  logic [SLOT_W-1:0]        beat_slot,
+  input  logic                     beat_half,
+  input  logic [HALF_LANES-1:0]    beat_mask,
+  input  logic                     beat_last,
   input  logic [RSP_W-1:0]         read_data,
 
   // Response port
@@ -60,11 +60,7 @@ module glu_rsp_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read) begin
-      read_meta <= {read_last, read_mask, read_half, read_slot};
-    end
-  end
+  assign read_meta = {beat_last, beat_mask, beat_half, beat_slot};
 
   // ---------------------------------------------------------------------------
   // Queue, entry 0 is the response register
