@@ -352,23 +352,23 @@ synthesis stage are given in the following table.
      - Hold buffer estimate
      - Total
    * - 4
-     - 43,864
-     - 6,716
-     - 562
-     - 2,810
-     - 46,674
+     - 33,291
+     - 6,715
+     - 260
+     - 1,300
+     - 34,591
    * - 8
-     - 46,772
-     - 6,520
-     - 818
-     - 4,090
-     - 50,862
+     - 37,040
+     - 6,759
+     - 264
+     - 1,320
+     - 38,360
 
-BANKS = 4 is kept. Both totals are far above the planned 24,000 cells, and
-the total at BANKS = 8 is over the 48,000-cell ceiling of the limits. The
-synthesis stage still infers only three clock gates in the partition, so most
-load enables are multiplexers, and the counts are expected to fall once the
-gates are inferred from the enables. The estimate is pessimistic,
+BANKS = 4 is kept, because its total is nearer the planned 24,000 cells. Of
+its 33,291 cells, 23,140 are logic cells without buffers, 3,295 are buffers
+and 141 are clock gates inferred from the load enables of the fine-grained
+flops. The counts are from the synthesis stage at commit f387416 (``make
+part-synth`` and ``make part-banks8``). The hold estimate is pessimistic,
 because the SRAM clock tap of section 4.3 is meant to cover the macro hold
 without buffers.
 
@@ -507,19 +507,17 @@ are given in the following table.
      - Synthesized cells
    * - ``glu_top`` own logic
      - 14,000
-     - 28,550
+     - 17,456
    * - ``glu_part``
      - 24,000
-     - 43,864
+     - 33,291
 
-The counts come from the synthesis stage of the flow, with the partitions as
-black boxes in the top. The limits hold a ceiling of twice each planned size
-(48,000 and 28,000 cells), because synthesis settings alone move the count by
-about half. The top's count is over its ceiling. It has 6,199 flops and
-4,164 AO21 cells, the pattern of flops with a load enable, and the synthesis
-stage inferred only four clock gates in it. A trial synthesis of the same RTL
-that inferred the clock gates from the fine-grained enable flops gave 13,749
-cells for the top, which the synthesis stage does not yet reproduce.
+The counts come from the synthesis stage of the flow at commit f387416, with
+the partitions as black boxes in the top (``make top-synth``). The limits hold
+a ceiling of twice each planned size (48,000 and 28,000 cells), because
+synthesis settings alone move the count by about half. The top has 6,199
+flops, most of them in the spine's fill data registers and the miss table's
+queues, and 156 clock gates.
 
 4 Clocks
 ========
