@@ -6,7 +6,7 @@ The implementation plan was reviewed against the requirements before design
 work began. Each finding was shown with a concrete failing case, and the fix
 was made in the plan before the RTL was written. The Gather Load Unit
 Specification and the Gather Load Unit Interface state the result. Findings
-R14 to R21 were found after the plan was fixed, R19 and R20 by the protocol
+R14 to R23 were found after the plan was fixed, R19 and R20 by the protocol
 models, and were handled the same way. Later changes to the architecture are
 reviewed in the same way and added to this table.
 
@@ -228,3 +228,25 @@ run that covers each fix.
        chains stay within 2% of the partitions' (22 chains of about 282
        flops at the current counts). Not yet applied to the package value.
      - chain length and balance check after scan stitching
+   * - R22
+     - ``req_ready``, ``rsp_valid`` and ``miss_valid`` are gated by
+       ``rst_n`` in the same cycle. With ``rst_n`` budgeted like the
+       ``cfg_*`` pins (600 ps) and the outputs at 500 and 550 ps, the
+       port-to-port path misses by up to 235 ps after placement.
+     - medium
+     - The top's last reset distribution flop is placed beside each
+       partition's west pins, and the partition's ``rst_n`` budget is
+       300 ps. Registering the reset inside the partition was rejected,
+       because a request would then be taken at the first reset edge and
+       lost.
+     - partition placement (reset paths +146 ps in run K4), partition bench
+       ``test=reset``
+   * - R23
+     - About 6,700 scan enable pins hang on the ``scan_en`` port. Under the
+       functional case analysis the repair step leaves the net unbuffered,
+       and its slew of about 70 ns reaches the macro enables through the
+       gate that holds them off in shift (-931 ps).
+     - high
+     - Placement reads the functional constraints with ``scan_en`` free and
+       an input delay, so repair builds the scan enable tree.
+     - partition placement at commit f387416 and later

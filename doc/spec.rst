@@ -749,6 +749,10 @@ the release timing. The steps are given in the following table.
    * - Assertion reaches the distribution flops
      - 1
      - 
+   * - Partition's registered reset copy (the pin gates the handshake
+       outputs at once)
+     - 1
+     - 
    * - Synchronous clear of every core-domain flop
      - 1
      - 

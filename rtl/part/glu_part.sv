@@ -56,6 +56,27 @@ module glu_part
   assign scan_out = '0;
 
   // ---------------------------------------------------------------------------
+  // Reset register and port gating
+  // ---------------------------------------------------------------------------
+
+  // The units reset from a registered copy of rst_n, which carries the large
+  // fanout, while the pin itself gates only the three handshake outputs. No
+  // port then takes a transfer from the first reset edge until the units have
+  // left reset.
+  logic reset_n;
+  logic queue_ready;
+  logic miss_pending;
+  logic rsp_pending;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  assign req_ready  = rst_n & queue_ready;
+  assign miss_valid = rst_n & miss_pending;
+  assign rsp_valid  = rst_n & rsp_pending;
+
+  // ---------------------------------------------------------------------------
   // Control and registers
   // ---------------------------------------------------------------------------
 
@@ -71,7 +92,7 @@ module glu_part
 
   glu_part_ctrl u_ctrl (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .cfg_sel     (cfg_sel),
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),
@@ -111,10 +132,10 @@ module glu_part
 
   glu_req_queue u_req_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .hold       (hold),
     .req_valid  (req_valid),
-    .req_ready  (req_ready),
+    .req_ready  (queue_ready),
     .req_addr   (req_addr),
     .req_mask   (req_mask),
     .req_slot   (req_slot),
@@ -129,7 +150,7 @@ module glu_part
 
   glu_coalescer u_coalescer (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .head_valid    (head_valid),
     .head_addr     (head_addr),
     .head_mask     (head_mask),
@@ -213,7 +234,7 @@ module glu_part
 
   glu_lookup u_lookup (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .clear_state    (clear_state),
     .new_credit     (new_credit),
     .new_allow      (new_allow),
@@ -279,7 +300,7 @@ module glu_part
     .WAIT_SLOTS (WAIT_SLOTS)
   ) u_miss_queue (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .cmp_valid       (cmp_valid),
     .cmp_hit         (cmp_hit),
     .cmp_replay      (cmp_replay),
@@ -298,7 +319,7 @@ module glu_part
     .victim_reserved (victim_reserved),
     .victim_grant    (victim_grant),
     .victim_way      (victim_way),
-    .miss_valid      (miss_valid),
+    .miss_valid      (miss_pending),
     .miss_ready      (miss_ready),
     .miss_addr       (miss_addr),
     .fill_valid      (fill_valid),
@@ -345,7 +366,7 @@ module glu_part
     .DEPTH (HQ_DEPTH)
   ) u_bank_arbiter (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .push            (cmp_hit),
     .push_set        (cmp_line[SET_W-1:0]),
     .push_way        (cmp_way),
@@ -410,7 +431,7 @@ module glu_part
 
   glu_lane_state u_lane_state (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .clear_state   (clear_state),
     .start         (warp_start),
     .load          (warp_load),
@@ -435,7 +456,7 @@ module glu_part
 
   glu_rsp_queue u_rsp_queue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .read_room     (read_room),
     .read          (rbuf_rd_en),
     .beat_slot     (beat_slot),
@@ -443,7 +464,7 @@ module glu_part
     .beat_mask     (beat_mask),
     .beat_last     (beat_last),
     .read_data     (rbuf_rd_data),
-    .rsp_valid     (rsp_valid),
+    .rsp_valid     (rsp_pending),
     .rsp_ready     (rsp_ready),
     .rsp_data      (rsp_data),
     .rsp_slot      (rsp_slot),
@@ -478,7 +499,7 @@ module glu_part
 
   glu_bist u_bist (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .start        (bist_start),
     .busy         (),
     .done_pulse   (bist_done),

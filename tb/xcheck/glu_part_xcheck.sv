@@ -12,8 +12,9 @@ module glu_part_xcheck;
   // Settings
   // ===========================================================================
 
-  // The partition reset is synchronous and one edge clears it, so the check
-  // starts after a single reset cycle. Longer resets are covered at the top.
+  // The partition registers its reset pin, and a single low cycle resets the
+  // units on the next edge, so the check starts after one reset cycle.
+  // Longer resets are covered at the top.
   parameter int RESET_CYCLES = 1;
   parameter int CHECK_CYCLES = 200;
 
