@@ -11,8 +11,7 @@ RTL at BANKS = 4, the functional constraints at SS with 5% OCV and 35 ps setup
 uncertainty, scan flops and ideal clocks. The runs were made from working
 trees between commits f538e93 and f387416, so none of them can be rebuilt from
 one commit. Their figures are kept as the history of the fixes, and the
-placement of commit f387416 and later is recorded in the final placement
-record. The runs are given in the following table.
+placement of commit 7119723 is recorded as run C1. The runs are given in the following table.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ set -u -o pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 TIMEOUT=${XCHECK_TIMEOUT:-600}
-BAD_CASE=tests/cases/xcheck_req_queue_no_reset
+BAD_CASE=tests/cases/xcheck_req_queue_no_reset.patch
 
 usage() {
   sed -n '6,7p' "$0" | sed 's/^# //'
@@ -194,11 +194,17 @@ case "$1" in
     exit $status
     ;;
 
-  # The bad case is a request queue whose tail valid flop has no reset.
+  # The bad case is the request queue with its valid flags left unreset.
   --selftest)
-    bad=$ROOT/$BAD_CASE/glu_req_queue.sv
-    if [ ! -f "$bad" ]; then
-      echo "reset_xcheck: missing file: $BAD_CASE/glu_req_queue.sv" >&2
+    if [ ! -f "$ROOT/$BAD_CASE" ]; then
+      echo "reset_xcheck: missing file: $BAD_CASE" >&2
+      exit 3
+    fi
+    mkdir -p "$ROOT/build/bist/xcheck"
+    bad=$ROOT/build/bist/xcheck/glu_req_queue.sv
+    cp "$ROOT/rtl/part/glu_req_queue.sv" "$bad"
+    if ! patch --quiet "$bad" < "$ROOT/$BAD_CASE"; then
+      echo "reset_xcheck: $BAD_CASE does not apply" >&2
       exit 3
     fi
     result=0

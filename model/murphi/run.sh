@@ -85,8 +85,13 @@ mkdir -p "$build" || fail "cannot create $build"
 # Every case must stop on its own error, not on a build problem or a timeout.
 if [ "${1:-}" = "--selftest" ]; then
   for name in $(printf '%s\n' "${!expected[@]}" | sort); do
-    source="$cases/$name.m"
-    [ -f "$source" ] || fail "$name: case file missing"
+    patch_file="$cases/$name.patch"
+    [ -f "$patch_file" ] || fail "$name: case patch missing"
+    model=$(sed -n 's|^--- a/\(.*\)\.m$|\1|p' "$patch_file")
+    [ -f "$here/$model.m" ] || fail "$name: no model named in the patch"
+    source="$build/$name.m"
+    cp "$here/$model.m" "$source"
+    patch --quiet "$source" < "$patch_file" || fail "$name: the patch does not apply"
     check "$source" "$name"
     if [ "$status" -eq 0 ] || grep -q 'No error found' "$build/$name.log"; then
       fail "$name: the fault was not found"

@@ -1,0 +1,107 @@
+====
+Runs
+====
+
+The runs of the implementation flow are given in the following table. Runs P1
+to K4 were made from working trees during RTL development and are recorded in
+the partition placement development record. Run C1 is the continuous
+integration flow on a clean clone of commit 7119723 and is recorded in the
+partition placement record. Timing is at SS in ``func`` with 5% OCV, 35 ps
+setup uncertainty, scan flops, clock gates and ideal clocks. Hold is read with
+ideal clocks. Overflow is from a global route after placement. No run has been
+routed, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 10 10 10 10 8 12 22
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - State
+   * - P1
+     - placement
+     - -368
+     - -297
+     - not read
+     - 0
+     - not run
+     - not read
+     - partial RTL
+   * - P2
+     - placement
+     - -235.4
+     - -324.4
+     - +8.8
+     - 0
+     - not run
+     - 40,090
+     - full RTL, first version
+   * - P3
+     - placement
+     - -155.0
+     - -6.87
+     - +17.9
+     - 0
+     - not run
+     - 44,786
+     - coalescer compare out of the loop
+   * - K0
+     - placement
+     - -166.8
+     - -0.65
+     - +18.1
+     - 0
+     - not run
+     - not read
+     - later RTL edits
+   * - K1
+     - placement
+     - -164.1
+     - -0.48
+     - +17.9
+     - 0
+     - not run
+     - 45,316
+     - replay flags, early lane masks
+   * - K2
+     - placement
+     - -780.4
+     - -3.23
+     - +18.1
+     - 0
+     - not run
+     - not read
+     - response details registered
+   * - K3
+     - placement
+     - -668.4
+     - -4.09
+     - +18.1
+     - 0
+     - not run
+     - not read
+     - lane-pair compares at queue entry
+   * - K4
+     - placement
+     - -931.1
+     - -3.55
+     - +18.1
+     - 0
+     - not run
+     - 44,768
+     - BIST selects per macro side
+   * - C1
+     - placement
+     - -44.9
+     - -0.17
+     - -9.6
+     - 0
+     - not run
+     - 34,416
+     - commit 7119723, clean clone
