@@ -296,10 +296,11 @@ run that covers each fix.
        on the partition's clock tree views it was the worst top path
        (-853 ps at SS, 582 ps of it inside the partition view).
      - high
-     - Open. The outputs need to come from registers that the registered
-       reset clears, or the port budgets of ``rst_n`` and the outputs need
-       to be set as one path. Either is an RTL or specification change
-       after the freeze and needs this finding as its cause.
+     - Changed after the freeze with this finding as its cause: the three
+       outputs are gated by the partition's registered reset copy, so the
+       ``rst_n`` pin reaches only that flop (record of RTL changes after
+       freeze, section 1). Its effect at the top is measured once the top
+       is laid out on views of the changed partition.
      - top clock tree stage (run T4)
    * - R29
      - The top routes east-west over the partitions on M6, so the

@@ -768,8 +768,8 @@ the release timing. The steps are given in the following table.
    * - Assertion reaches the distribution flops
      - 1
      - 
-   * - Partition's registered reset copy (the pin gates the handshake
-       outputs at once)
+   * - Partition's registered reset copy, which also gates the handshake
+       outputs
      - 1
      - 
    * - Synchronous clear of every core-domain flop
@@ -863,10 +863,11 @@ partition. Their budget covers the spine flop, its buffered run along the
 partition's span and the clock skew between the levels, and it is held to the
 550 ps that the top grants a crossing of the spine. The ``cfg_*`` pins are
 driven from flops in the top logic region over the central channel, up to
-about 600 um to column 3. The reset gates ``req_ready``, ``rsp_valid`` and
-``miss_valid`` in the cycle in which it is low, so ``rst_n`` must arrive early.
-The top's last reset distribution flop is placed in the channel beside each
-partition's west pins, which gives ``rst_n`` a budget of 300 ps. The budgets in ``func`` are given in
+about 600 um to column 3. ``rst_n`` feeds only the partition's registered
+reset copy, which gates ``req_ready``, ``rsp_valid`` and ``miss_valid`` from
+the next edge, so no path runs from the pin to an output. The top's last reset
+distribution flop is placed in the channel beside each partition's west pins,
+which gives ``rst_n`` a budget of 300 ps. The budgets in ``func`` are given in
 the following table. In ``shift`` and ``capture`` the same share of the period
 applies.
 

@@ -61,113 +61,129 @@ proc count_markers {report} {
   return $count
 }
 
+# Timing repair and reroute on the routed database. With 0 the stage reads
+# the extracted timing of the routed database, reports it and passes the
+# database on unchanged. Its detailed route crashed with a segmentation fault
+# in three forms of global route around it (run R5), so it is off until a
+# form that routes is found; the setup misses then stay in the sign-off run.
+set eco_repair 0
+
 set before [extracted_timing before]
 set markers_before [count_markers $reports/route_drc.rpt]
 puts "routed database: $markers_before markers, $before"
 
-# -----------------------------------------------------------------------------
-# Timing repair
-# -----------------------------------------------------------------------------
-
-# Masters and locations before repair, so that only new and changed cells
-# move and only their nets lose their wires.
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-set miss 0
-foreach corner {SS FF} {
-  if {[dict get $before $corner hold] < 0} { set miss 1 }
-}
-if {[dict get $before SS wns] < 0} { set miss 1 }
-
-# The incremental router must be running before repair, whose cell swaps
-# it follows.
-global_route -start_incremental
-if {$miss} {
-  hold_test_controls
-  repair_timing -setup -skip_pin_swap -sequence unbuffer,sizeup,swap,buffer
-  free_test_controls
-  repair_hold
-}
-
 set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name] ||
-      [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# Wires of every net on a new, resized or moved cell are taken off, so that
-# the router connects the pins where they now are.
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] &&
-      [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
-    lappend changed $inst
-    incr moved
-  }
-}
 set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set nets [$net getName] $net
+set markers $markers_before
+if {$eco_repair} {
+  # -----------------------------------------------------------------------------
+  # Timing repair
+  # -----------------------------------------------------------------------------
+
+  # Masters and locations before repair, so that only new and changed cells
+  # move and only their nets lose their wires.
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  set miss 0
+  foreach corner {SS FF} {
+    if {[dict get $before $corner hold] < 0} { set miss 1 }
+  }
+  if {[dict get $before SS wns] < 0} { set miss 1 }
+
+  # The incremental router must be running before repair, whose cell swaps
+  # it follows.
+  global_route -start_incremental
+  if {$miss} {
+    hold_test_controls
+    repair_timing -setup -skip_pin_swap -sequence unbuffer,sizeup,swap,buffer
+    free_test_controls
+    repair_hold
+  }
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] ||
+        [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # Wires of every net on a new, resized or moved cell are taken off, so that
+  # the router connects the pins where they now are.
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] &&
+        [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
+      lappend changed $inst
+      incr moved
+    }
+  }
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "repair: [llength $changed] cells new, resized or moved ($moved moved), [dict size $nets] nets to reroute"
+  connect_supplies
+
+  global_route -end_incremental
+
+  # Guides for every net. With the incremental router's guides alone, the
+  # detailed router stopped with a segmentation fault while it read them (run
+  # R5), so the guides are made again whole; the routed nets keep their wires.
+  global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+
+  # -----------------------------------------------------------------------------
+  # Detailed route
+  # -----------------------------------------------------------------------------
+
+  # The router keeps the routed nets for its first passes and works at the
+  # markers and on the nets without wires. The markers that the route stage
+  # left do not clear in a few more iterations (about 20 minutes each), so
+  # one is run here (the limit names the last iteration, counted from 0),
+  # which connects the rerouted nets.
+  set drc_report [file normalize $reports/eco_drc.rpt]
+  file delete $drc_report
+  if {[dict size $nets] || $markers_before} {
+    set start [clock seconds]
+    detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
+      -droute_end_iter 0 -verbose 1
+    puts "detailed route: [expr {[clock seconds] - $start}] s"
+    set markers [count_markers $drc_report]
+  } else {
+    set markers 0
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "repair: [llength $changed] cells new, resized or moved ($moved moved), [dict size $nets] nets to reroute"
-connect_supplies
 
-global_route -end_incremental
-
-# Guides for every net. With the incremental router's guides alone, the
-# detailed router stopped with a segmentation fault while it read them (run
-# R5), so the guides are made again whole; the routed nets keep their wires.
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
-
-# -----------------------------------------------------------------------------
-# Detailed route
-# -----------------------------------------------------------------------------
-
-# The router keeps the routed nets for its first passes and works at the
-# markers and on the nets without wires. The markers that the route stage
-# left do not clear in a few more iterations (about 20 minutes each), so
-# one is run here (the limit names the last iteration, counted from 0),
-# which connects the rerouted nets.
-set drc_report [file normalize $reports/eco_drc.rpt]
-file delete $drc_report
-if {[dict size $nets] || $markers_before} {
-  set start [clock seconds]
-  detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
-    -droute_end_iter 0 -verbose 1
-  puts "detailed route: [expr {[clock seconds] - $start}] s"
-  set markers [count_markers $drc_report]
+if {$eco_repair} {
+  set after [extracted_timing after]
 } else {
-  set markers 0
+  set after $before
 }
-
-set after [extracted_timing after]
 
 # -----------------------------------------------------------------------------
 # Reports

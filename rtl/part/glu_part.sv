@@ -60,9 +60,10 @@ module glu_part
   // ---------------------------------------------------------------------------
 
   // The units reset from a registered copy of rst_n, which carries the large
-  // fanout, while the pin itself gates only the three handshake outputs. No
-  // port then takes a transfer from the first reset edge until the units have
-  // left reset.
+  // fanout and also gates the three handshake outputs. The outputs are then
+  // low in every cycle in which the units are held in reset, and no path runs
+  // from the rst_n pin to an output (design review R28: the pin's gating was
+  // the top's worst path after its clock tree).
   logic reset_n;
   logic queue_ready;
   logic miss_pending;
@@ -72,9 +73,9 @@ module glu_part
     reset_n <= rst_n;
   end
 
-  assign req_ready  = rst_n & queue_ready;
-  assign miss_valid = rst_n & miss_pending;
-  assign rsp_valid  = rst_n & rsp_pending;
+  assign req_ready  = reset_n & queue_ready;
+  assign miss_valid = reset_n & miss_pending;
+  assign rsp_valid  = reset_n & rsp_pending;
 
   // ---------------------------------------------------------------------------
   // Control and registers

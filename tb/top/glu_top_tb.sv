@@ -2215,14 +2215,15 @@ module glu_top_tb;
 
   // Scan chains are not stitched in the RTL, so the phases are seen through
   // functional flops. rst_n reaches every req_ready through the top's
-  // distribution flop, and requests move req_ready and rsp_valid only at the
-  // partition's own edges.
+  // distribution flop and then the partition's registered reset copy, and
+  // requests move req_ready and rsp_valid only at the partition's own edges.
   task automatic shift_columns();
     int               changes [PARTS];
     logic [PARTS-1:0] start_ready;
 
     // rst_n falls after edge 5 and rises after edge 13, so the distribution
-    // flop takes it at edges 8 and 16
+    // flop takes it at edges 8 and 16, and each partition's reset copy at the
+    // next edge of its column (9 to 12)
     /* verilator unroll_disable */
     for (int e = 0; e < SHIFT_EDGES; e++) begin
       shift_sample(e);
@@ -2233,11 +2234,13 @@ module glu_top_tb;
     end
     /* verilator unroll_disable */
     for (int p = 0; p < PARTS; p++) begin
-      if (!shift_ready[7][p] || shift_ready[8][p])
-        fail($sformatf("shift: core%0d req_ready %0d at edge 7 and %0d at edge 8, rst_n taken on shift_ph0 at edge 8 expected",
-                       p, shift_ready[7][p], shift_ready[8][p]));
+      int fall;
+      fall = p % 4 == 0 ? 12 : 8 + p % 4;
+      if (!shift_ready[fall - 1][p] || shift_ready[fall][p])
+        fail($sformatf("shift: core%0d req_ready %0d at edge %0d and %0d at edge %0d, rst_n taken on shift_ph0 at edge 8 and on shift_ph%0d at edge %0d expected",
+                       p, shift_ready[fall - 1][p], fall - 1, shift_ready[fall][p], fall, p % 4, fall));
       /* verilator unroll_disable */
-      for (int e = 9; e < 16; e++)
+      for (int e = fall + 1; e < 16; e++)
         if (shift_ready[e][p])
           fail($sformatf("shift: core%0d req_ready high at edge %0d, before the release at edge 16", p, e));
       if (!shift_ready[31][p])
