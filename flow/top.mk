@@ -102,11 +102,13 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/top_finish
 	$(call run_top,finish)
 
 # KLayout streams the routed DEF with the kit's cells and the partition's GDS.
+# The fake SRAMs in the partition ship no layout, so their cells stay empty.
 $(TOP_BUILD)/stamps/top_gds: $(TOP_BUILD)/final.odb FORCE
 	$(call stamp,$(TOP_BUILD)/final.def $(PART_GDS) $(FLOW_SCRIPTS)/top_gds.py)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/top_gds
-	$(PYTHON_EXE) $(FLOW_SCRIPTS)/top_gds.py $(TOP_BUILD)/final.def $(PART_GDS) $@
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/top_gds.py --allow-empty 'fake.*' \
+	  $(TOP_BUILD)/final.def $(PART_GDS) $@
 
 # Clock latencies on the routed top, one corner a session
 $(TOP_BUILD)/reports/clocks_%.txt: $(TOP_BUILD)/final.odb $(FLOW_SCRIPTS)/top_clocks.tcl

@@ -121,16 +121,43 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
 
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no test multiplexer of its own, since the clock and reset selection for test stands at the top, and the input is kept in the partition's fixed pin list"
+
+# -----------------------------------------------------------------------------
+# Inputs that the interface leaves unused
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]",
+          "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]",
+          "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "CONTROL is the only register written over the cfg bus and holds bits 0 and 1 alone, so the other write data bits are read by no register"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_addr[0]", "req_addr[1]", "req_addr[32]", "req_addr[33]", "req_addr[64]", "req_addr[65]",
+          "req_addr[96]", "req_addr[97]", "req_addr[128]", "req_addr[129]", "req_addr[160]", "req_addr[161]",
+          "req_addr[192]", "req_addr[193]", "req_addr[224]", "req_addr[225]", "req_addr[256]", "req_addr[257]",
+          "req_addr[288]", "req_addr[289]", "req_addr[320]", "req_addr[321]", "req_addr[352]", "req_addr[353]",
+          "req_addr[384]", "req_addr[385]", "req_addr[416]", "req_addr[417]", "req_addr[448]", "req_addr[449]",
+          "req_addr[480]", "req_addr[481]"]
+reason = "bits 1:0 of every lane's byte address are ignored, because a lane always reads an aligned 32-bit word (Gather Load Unit Interface, section 1.1)"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 
-# The shift IR variant: -D power_mode=shift -D power_run="test=shift +period_ns=10"
+# The workload is given as plusargs, so that a run outside the bench's list
+# can serve. The shift IR variant: -D power_mode=shift -D power_run="test=shift +period_ns=10"
 [vars]
 power_mode = "func"
 power_run  = "test=workload"
 
 [power]
 mode     = "$power_mode"
-workload = "$power_run"
+workload = "+$power_run"
 macro_mw = { fakeram_256x64 = 1.5, fakeregfile_64x64 = 0.8, fakeregfile_32x46 = 0.5 }

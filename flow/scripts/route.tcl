@@ -58,17 +58,16 @@ puts "M6 bands for the top: $bands of $top_m6_band um"
 # Global route
 # -----------------------------------------------------------------------------
 
-# M1 carries the rails and cell pins only. M2 and M3 get a larger reserve
-# than the platform's 0.25. With the flat 0.25 global route used M2 at 54% and
-# M5 at 19% (run R5), and three detailed passes left 4,477 markers, 2,791 of
-# them in the 40 x 40 um east of the tag macros, most of them end-of-line
-# keep-outs on M2. With 0.5 on M2 and 0.4 on M3 the first detailed pass left
-# 13,461 markers against 17,519 (experiment E1), for a global route of 291 s
-# against 63 s and 20 ps less setup slack before repair (run R1).
+# M1 carries the rails and cell pins only. The platform's flat 0.25 is kept.
+# With it global route used M2 at 54% and M5 at 19% and found no overflow,
+# yet three detailed passes left 4,477 markers, 2,791 of them in the 40 x 40
+# um east of the tag macros (run R5). A reserve of 0.5 on M2 and 0.4 on M3,
+# which had cut the first detailed pass's markers by a quarter before the M6
+# bands (experiment E1), left the router still removing overflow after 25
+# extra iterations and 40 minutes with the bands (run R6), so that region
+# needs less demand from placement rather than a larger reserve.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
 
 # Without -allow_congestion the router stops with an error on overflow.
 set start [clock seconds]

@@ -67,8 +67,8 @@ puts "clock root: [llength $root_cells] cells at ([format %.2f $root_x], [format
 # The miss table, register port, resets and clocking are fenced into the top
 # logic region. Left free, the placer spread them along the central channel
 # over columns 0 and 1, and their nets to both spine channels then ran north
-# and south over partitions 0 and 4, where global routing has no capacity in
-# that direction. Members are the registers that top_logic_cells names, the
+# and south over partitions 0 and 4, where M7 is the only layer in that
+# direction. Members are the registers that top_logic_cells names, the
 # gates of their input cones and their clock gates.
 proc is_register {master} {
   return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]
@@ -110,6 +110,34 @@ while {[llength $queue]} {
   set queue $next
 }
 
+# Gates fed by members alone join them. Left out, the fence pushed them to
+# its east edge, where their inputs crossed into the partitions' rows and
+# global routing overflowed.
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_register $master] || [dict exists $members [$inst getName]]} continue
+    set fed 0
+    set foreign 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[llength [$net getBTerms]]} { set foreign 1 }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        if {[dict exists $members [[$driver getInst] getName]]} { set fed 1 } else { set foreign 1 }
+      }
+    }
+    if {$fed && !$foreign} {
+      dict set members [$inst getName] $inst
+      incr grown
+    }
+  }
+}
+
 set core [$block getCoreArea]
 set fence_box [list [$core xMin] [$core yMin] [um $top_region] [$core yMax]]
 set fence [odb::dbRegion_create $block top_logic]
@@ -124,27 +152,52 @@ puts "top logic fence: [dict size $members] cells from $seeds registers"
 
 # Cells that buffering and repair add west of the fence's east edge join it
 # before each legalization, because an exclusive fence would push them out
-# of the region. Port buffers stand on the die edge, outside the rows.
+# of the region. Port buffers stand on the die edge, outside the rows. A cell
+# east of the edge whose nets reach members alone is drawn in to the edge
+# and joins too, since each such cell put two nets across the edge.
 proc join_fence {} {
   set east [lindex $::fence_box 2]
   set joined 0
-  foreach inst [$::block getInsts] {
-    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {([$box xMin] + [$box xMax]) / 2 < $east} {
+  set drawn 0
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$::block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {([$box xMin] + [$box xMax]) / 2 >= $east} {
+        if {![serves_fence $inst]} continue
+        $inst setLocation [expr {$east - [$box getDX] - [um 1.0]}] [$box yMin]
+        incr drawn
+      }
       $::fence addInst $inst
       $::fence_group addInst $inst
       incr joined
+      incr grown
     }
   }
-  puts "top logic fence: $joined cells joined"
+  puts "top logic fence: $joined cells joined, $drawn drawn in from the east"
+}
+
+proc serves_fence {inst} {
+  set nets 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer ne $inst && [$peer getRegion] eq "NULL"} { return 0 }
+    }
+    incr nets
+  }
+  return [expr {$nets > 0}]
 }
 
 # Repair buffers on nets that cross a partition can stand over it. Each is
 # moved east or west to the nearer channel at its own height, because
 # legalization would otherwise move it north or south to the central or
-# spine channel, and the router has no track in that direction over a
-# partition.
+# spine channel, and only M7 runs in that direction over a partition.
 proc clear_partitions {} {
   set boxes [lmap inst [partitions] {$inst getBBox}]
   set moved 0

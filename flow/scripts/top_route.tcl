@@ -14,9 +14,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 set block [ord::get_db_block]
 
-# Signals stay on M2 to M7, so M8 and M9 carry the supply alone.
+# Signals stay on M2 to M7, so M8 and M9 carry the supply alone. Global
+# routing also sees M8, at no capacity, so that M7 over the partitions keeps
+# its tracks (see the settings).
 set top_layer [lindex $route_layers 1]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$route_global_layer -clock M4-$route_global_layer
+set_global_routing_layer_adjustment $route_global_layer 1.0
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -40,12 +43,16 @@ global_route -congestion_iterations 10 -allow_congestion \
 set route_text [utl::teeStringEnd]
 puts "global route: [expr {[clock seconds] - $start}] s"
 
+# The router's table of use and overflow by layer is kept for the record.
 set overflow ""
+set channel [open $reports/grt_layers.txt w]
 foreach line [split $route_text \n] {
+  if {[regexp {^(M[0-9]|Total)\s+\d+\s+\d+\s+[0-9.]+%} $line]} { puts $channel $line }
   if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> h v total]} {
     set overflow $total
   }
 }
+close $channel
 if {$overflow eq ""} {
   error "global route: no overflow total in the router's report"
 }
@@ -75,6 +82,14 @@ if {$overflow == 0} {
 }
 write_guides $build/route.guide
 
+# A guide on the upper layer would stop the detailed router.
+set channel [open $build/route.guide r]
+set above [regexp -all -line "\\s$route_global_layer\$" [read $channel]]
+close $channel
+if {$above} {
+  error "global route: $above guides on $route_global_layer"
+}
+
 estimate_parasitics -global_routing
 report_checks -path_delay max -format end -group_path_count 10 > $reports/grt_endpoints.rpt
 report_checks -path_delay min -format end -group_path_count 10 >> $reports/grt_endpoints.rpt
@@ -101,10 +116,14 @@ check_placement
 # Detailed route
 # -----------------------------------------------------------------------------
 
-set start [clock seconds]
+# The detailed router takes its layers from set_routing_layers, so M8 is
+# taken away again here.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
 # With overflow the router cannot clear its markers, and each iteration takes
-# long, so only the first two run.
+# long, so it stops after iteration 2 (the third, counted from 0).
 set iterations [expr {$overflow > 0 ? 2 : $route_iterations}]
+set start [clock seconds]
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $iterations -verbose 1
 set route_s [expr {[clock seconds] - $start}]

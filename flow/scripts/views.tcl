@@ -51,7 +51,7 @@ if {$corner eq "SS"} {
     error "no M6 bands for the top in $build/final.odb"
   }
   write_abstract_lef -bloat_factor 0 $views/$design.plain.lef
-  exec python3 flow/scripts/abstract.py $views/$design.plain.lef $views/$design.lef M6 [join $bands ,]
+  puts [exec python3 flow/scripts/abstract.py $views/$design.plain.lef $views/$design.lef M6 [join $bands ,]]
   file delete $views/$design.plain.lef
 
   write_verilog -remove_cells [physical_masters] $views/$design.v

@@ -188,5 +188,12 @@ set hold_buffer_percent 8
 # Routing
 # -----------------------------------------------------------------------------
 
+# Global routing reaches one layer above the signal layers and gives it no
+# capacity. The global router blocks its top layer over a block wherever the
+# block obstructs the layer below, so with M7 on top the partitions' M6
+# obstructions became M7 blockages and M7 had no north-south track over any
+# partition. The detailed router stays on M2 to M7.
+set route_global_layer M8
+
 # Detailed router iteration limit
 set route_iterations 10

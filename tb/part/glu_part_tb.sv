@@ -314,6 +314,7 @@ module glu_part_tb;
   int unsigned blocked_accepts [$];
   int unsigned running_edge;
   bit          reset_garbage_fills;
+  bit          shifting;
   bit          fill_noise;
   int unsigned next_fresh_tag;
   int unsigned next_slot;
@@ -345,7 +346,7 @@ module glu_part_tb;
       fail($sformatf("run exceeded %0d cycles", max_cycles));
       finish_fail();
     end
-    if (rst_n && outstanding() && cycle - last_progress > STALL_MAX) begin
+    if (rst_n && !shifting && outstanding() && cycle - last_progress > STALL_MAX) begin
       fail($sformatf("no transfer for %0d cycles with work outstanding", STALL_MAX));
       show_outstanding();
       finish_fail();
@@ -502,7 +503,10 @@ module glu_part_tb;
   always @(negedge clk) begin
     int unsigned edge_number;
     edge_number = cycle + 1;
-    if (!rst_n) begin
+    if (shifting) begin
+      clear_traffic();
+      last_progress = cycle;
+    end else if (!rst_n) begin
       if (reset_edges >= RESET_ACT_EDGES) begin
         if (req_ready)  fail("req_ready high during reset");
         if (rsp_valid)  fail("rsp_valid high during reset");
@@ -710,18 +714,18 @@ module glu_part_tb;
     ready_before = req_ready;
     drive_request();
     #(period_ns * 0.02);
-    if (rst_n && req_ready !== ready_before) fail("req_ready changed with req_valid or its payload in the same cycle");
+    if (rst_n && !shifting && req_ready !== ready_before) fail("req_ready changed with req_valid or its payload in the same cycle");
 
     response_before = {rsp_valid, rsp_slot, rsp_half, rsp_mask};
     rsp_ready = (rand_drive() % 100) < rsp_ready_pct;
     #(period_ns * 0.02);
-    if (rst_n && {rsp_valid, rsp_slot, rsp_half, rsp_mask} !== response_before)
+    if (rst_n && !shifting && {rsp_valid, rsp_slot, rsp_half, rsp_mask} !== response_before)
       fail("response changed with rsp_ready in the same cycle");
 
     miss_before = {miss_valid, miss_addr};
     miss_ready = (rand_drive() % 100) < miss_ready_pct;
     #(period_ns * 0.02);
-    if (rst_n && {miss_valid, miss_addr} !== miss_before)
+    if (rst_n && !shifting && {miss_valid, miss_addr} !== miss_before)
       fail("miss changed with miss_ready in the same cycle");
   end
 
@@ -1156,12 +1160,20 @@ module glu_part_tb;
 
   // Scan shift activity for the shift-mode power run. Each scan input takes a
   // random bit every cycle, so about half the chain flops toggle. Nothing is
-  // checked during the shift, since the RTL has no chains, and the reset that
-  // follows puts a netlist's shifted state back before the idle check.
+  // checked during the shift, since the RTL has no chains and a netlist's
+  // outputs then follow the shifted state. Both ready inputs stay low, and
+  // the reset that follows puts the state back before the idle check.
   task automatic test_shift();
     logic [31:0] bits;
-    test_mode = 1'b1;
-    scan_en   = 1'b1;
+    int unsigned rsp_pct;
+    int unsigned miss_pct;
+    rsp_pct        = rsp_ready_pct;
+    miss_pct       = miss_ready_pct;
+    rsp_ready_pct  = 0;
+    miss_ready_pct = 0;
+    shifting       = 1'b1;
+    test_mode      = 1'b1;
+    scan_en        = 1'b1;
     repeat (SHIFT_CYCLES) begin
       bits    = rand_drive();
       scan_in = bits[PART_CHAINS-1:0];
@@ -1170,7 +1182,10 @@ module glu_part_tb;
     scan_en   = 1'b0;
     test_mode = 1'b0;
     scan_in   = '0;
+    shifting  = 1'b0;
     apply_reset(RESET_INIT_CYCLES);
+    rsp_ready_pct  = rsp_pct;
+    miss_ready_pct = miss_pct;
     tick(2);
   endtask
 
@@ -2065,6 +2080,7 @@ module glu_part_tb;
     no_miss_allowed = 0;
     accept_blocked  = 0;
     reset_garbage_fills = 0;
+    shifting        = 0;
     fill_noise      = 0;
     next_fresh_tag  = 'h8000;
     next_slot       = 0;
