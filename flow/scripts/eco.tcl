@@ -7,6 +7,19 @@ source flow/scripts/backend.tcl
 
 load_corners {SS FF}
 read_db $build/7_route.odb
+
+# Timing repair and reroute on the routed database. With 0 the stage reads
+# the extracted timing of the routed database, reports it and passes the
+# database on unchanged. Its detailed route crashed with a segmentation fault
+# in three forms of global route around it (run R5), so it is off until a
+# form that routes is found; the setup misses then stay in the sign-off run.
+# Extraction drops the router's patches, so the database is passed on before
+# it (in run R6 it was saved after, and sign-off found 14,803 M2 minimum-area
+# markers).
+set eco_repair 0
+if {!$eco_repair} {
+  save_stage 7_eco
+}
 set ::glu_flow 1
 set ::clock_tree_built 1
 read_constraints [list $sdc_flow]
@@ -60,13 +73,6 @@ proc count_markers {report} {
   close $channel
   return $count
 }
-
-# Timing repair and reroute on the routed database. With 0 the stage reads
-# the extracted timing of the routed database, reports it and passes the
-# database on unchanged. Its detailed route crashed with a segmentation fault
-# in three forms of global route around it (run R5), so it is off until a
-# form that routes is found; the setup misses then stay in the sign-off run.
-set eco_repair 0
 
 set before [extracted_timing before]
 set markers_before [count_markers $reports/route_drc.rpt]
@@ -215,4 +221,6 @@ foreach corner {SS FF} {
     > $reports/eco_paths_min_$corner.rpt
 }
 
-save_stage 7_eco
+if {$eco_repair} {
+  save_stage 7_eco
+}

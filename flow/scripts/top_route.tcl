@@ -120,9 +120,10 @@ check_placement
 # taken away again here.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# With overflow the router cannot clear its markers, and each iteration takes
-# long, so it stops after iteration 2 (the third, counted from 0).
-set iterations [expr {$overflow > 0 ? 2 : $route_iterations}]
+# With overflow the router cannot clear its markers, and its first iteration
+# alone took about two hours at 4 threads and passed 20 GB (top run R1), so
+# it stops after that iteration (the limit counts from 0).
+set iterations [expr {$overflow > 0 ? 0 : $route_iterations}]
 set start [clock seconds]
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $iterations -verbose 1
