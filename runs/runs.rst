@@ -16,11 +16,12 @@ setup, -1.1 ps hold, 35,600 cells and 55.23% utilization. Run C4 is the
 same on a clean clone of commit c277153, where every step passed in about 23
 minutes with the machine otherwise idle. Runs P5 to B1 are recorded in the record of scan
 stitching and hold cells, runs R1 to R5 in the partition first route record,
-and runs T1 to T4, L1, L2 and G1 in the top level first pass record. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
+run R6 in the partition second route record, and runs T1 to T5, L1, L2 and
+G1 in the top level first pass record. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
-is the worse of SS and FF after the tree. Overflow is from a global route. No
-run has finished detailed routing. The DRC column gives the detailed
-router's markers where it ran.
+is the worse of SS and FF after the tree. Overflow is from a global route.
+Only R6 has finished detailed routing, with markers left. The DRC column
+gives the detailed router's markers where it ran.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +261,21 @@ router's markers where it ran.
      - 4,477 after 3 iterations
      - not read
      - commit 0d3dbc4, route stage repeats R4; repair stage crashed in its detailed route
+   * - T5
+     - top global route
+     - -801.1
+     - not read
+     - -111.7
+     - 2,568
+     - first iteration stopped at 20 GiB, half done
+     - 39,049 after the tree
+     - views of R4's tree, global route to M8, grown fence, commit 666230b
+   * - R6
+     - partition, routed and extracted
+     - -40.4
+     - -1.30
+     - -8.1
+     - 0
+     - 4,456 after 3 iterations
+     - 38,870
+     - R28 RTL, commits 666230b (to the route stage) and 4bc769a (finish), GDS, views and sign-off run

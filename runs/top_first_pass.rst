@@ -245,3 +245,84 @@ stopped after about 80 minutes at 6 threads (21 GB), before its log showed
 the end of the first iteration, to
 give the machine to the partition's route, so the top has no routed
 database, GDS or sign-off run in this pass.
+
+5 M7 over the partitions and the fence edge (run T5)
+=====================================================
+
+Run T5 took the top from synthesis to detailed routing in a build folder of
+its own (``make top-route TOP_BUILD=build/top_r1
+PART_VIEWS=build/glu_top_dev/views6``), on the same views as T4, at commit
+666230b.
+
+The M7 capacity that global route left out over the partitions came from the
+global router itself. When a block obstructs the layer just below the
+router's top layer, the router blocks the top layer there too, so with M7 as
+the top layer the partition abstract's M6 obstructions (everything but the
+sixteen bands) became M7 blockages. The partition has no M7 shape, and the
+detailed router sees none. Global route now runs on M2 to M8 with M8 at no
+capacity, the stage fails if a guide lands on M8, and the detailed router is
+set back to M2 to M7. On T4's own database this alone raised the router's M7
+capacity from 2,459,659 to 3,274,111 and took the overflow from 30,257 to
+8,925.
+
+The rest lay along the east edge of the top logic region. The exclusive
+fence had pushed 638 gates fed by fenced logic alone and 197 repair buffers
+whose nets reached fenced cells alone just outside the region, and each put
+its nets across the edge onto the M6 bands over partitions 0 and 4.
+Placement now grows the fence by the first kind and draws the second kind in
+before each legalization. A 45.36 um region was tried on the placed
+database and made the overflow worse (8,702 against 6,011), because the
+crossing moved with the edge, so the region stays at 30.24 um. Overflow by
+layer is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Run
+     - M7
+     - M6
+     - M4
+     - M2
+     - M5 and M3
+     - Total
+   * - T4
+     - 13,381
+     - 6,595
+     - 5,298
+     - 2,909
+     - 2,074
+     - 30,257
+   * - T4 database, M8 setting
+     - 954
+     - 4,637
+     - 1,852
+     - 1,147
+     - 335
+     - 8,925
+   * - T5
+     - 63
+     - 1,546
+     - 478
+     - 401
+     - 80
+     - 2,568
+
+T5's remaining overflow lies at the same edge (x 28 to 44 um, y 86 to 138
+um). Of the 700 buffered nets there, 80 belong to the ``scan_en`` tree, 177
+to the partitions' ``scan_out`` and the ``scan_in`` ports, and 77 to the
+``cfg_rdata`` of partitions 1 to 3 and 5 to 7. They were not moved in this
+pass.
+
+T5 had 39,049 cells after its tree (6,456 port buffers and 3,497 hold cells
+among them), setup -1,132.2 ps SS and -642.0 ps FF and hold -65.7 and -53.6
+ps after the tree, and -801.1 ps setup and -111.7 ps hold at global route.
+The worst setup path is still the reset path of review R28, since these
+views are from before that change. The worst port path in the path delay
+group runs from ``scan_in[206]`` to ``reg_rdata[10]_reg/SI`` (-281.5 ps).
+
+The first detailed iteration at 4 threads reached 50% after 52 minutes with
+27,203 violations and 20 GB, and was stopped there. Its memory grew by about
+0.7 GB a minute, and thread count made no difference to it (T4 at 6 threads
+reached 18 to 22 GB). The route stage now stops after the first iteration
+while overflow remains.

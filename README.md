@@ -9,27 +9,31 @@ the packet-memory port, the 100 MHz register port and the test clocking. The
 design is implemented in ASAP7 at 900 MHz and is to be signed off in the
 functional, scan shift and scan capture modes.
 
-![Partition after its route stage, run R5, commit 0d3dbc4: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_route_r5.png)
+![Partition final layout, run R6, commits 666230b and 4bc769a: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r6.png)
 
 ![Top placement on estimated partition views, run T3, commit 85c535d](runs/glu_top_place_t3.png)
 
 The design is **not signed off**. The RTL and both testbenches are complete at
-full size, and the RTL is frozen. The partition is placed with port buffers,
-scan-stitched and clock-tree built, and its route stage runs global route
-with 16 bands of M6 kept free for the top, so that its abstract is fixed
-before it is routed. Its detailed routing does not converge in reasonable
-time (the third iteration cleared 9% of 4,905 markers in 25 minutes, mostly
-M2 end-of-line keep-outs), so the router stops after three iterations and a
-repair stage reroutes what timing repair on extracted parasitics changes.
-That repair brings setup from -205.8 ps to 0 at SS by resizing, but the
-detailed router then stops with a segmentation fault on the routed database
-(three forms tried, run R5).
-The top is laid out on the partition's clock-tree-stage views with that
-abstract. Its logic is fenced into the top logic region and its clock gates
-sit at the leaves, but its global route overflows (30,257, on M7 north-south
-and on M6 and M4 east-west), and its worst setup path runs through the
-partition's reset-gated outputs (review R28). Neither level has a final
-database, GDS or whole `signoff run` yet.
+full size, and the RTL is frozen, with one later change for a review finding
+(R28, the partition's handshake outputs now gated by its registered reset).
+The partition goes from RTL to GDS and timing views with `make part-final`,
+and `signoff run signoff/glu_part.toml` judges it (run R6): function,
+coverage, mutants, equivalence, crossings, structure, placement, grid,
+power, parasitics and corners pass. Six items stay open, each in
+`signoff/pending`: detailed routing, which leaves 4,456 markers after three
+iterations, most of them in the request queue's area east of the tag
+macros, with the DRC and LVS shorts that follow from them; setup at SS
+(-40.8 ps through the request address port buffers) and hold at FF
+(-8.1 ps), since the repair stage is a pass-through while its reroute
+crashes; IR drop (9.42% at SS), because the grid's straps stop 2 um from
+the macros and leave the rows beside them unfed; and slew and port buffers
+on the scan ports.
+
+The top's global route now reaches M8 at no capacity, which gives M7 back
+its tracks over the partitions, and its fence takes the cells that only it
+feeds, so its overflow fell from 30,257 to 2,568 (run T5). Its detailed
+route needs more than 20 GB and about two hours for its first iteration, so
+the top has no routed database, GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -42,7 +46,11 @@ stage at commit 77163fe and R5 its route and repair stages at commit 0d3dbc4
 (record runs/part_route_first.rst), C3 the CI flow on a clean clone of
 commit 0d3dbc4, T1 to T3 the top
 on estimated partition views and T4 the top on the views of R4's clock tree
-stage at commit 2158486 (record runs/top_first_pass.rst).
+stage at commit 2158486, and T5 the top on the same views at commit 666230b
+(record runs/top_first_pass.rst). R6 is the partition from RTL to its GDS
+and sign-off run, with its route stage at commit 666230b and its finish,
+GDS, views and sign-off run at commit 4bc769a (record
+runs/part_route_second.rst).
 
 | Target (specification)                      | Limit                  | Measured                                   | Run, commit  |
 |---------------------------------------------|------------------------|--------------------------------------------|--------------|
@@ -51,22 +59,22 @@ stage at commit 2158486 (record runs/top_first_pass.rst).
 | Warp over 16 lines, all hits                | at most 16 cycles      | 16                                         | C1, 7119723  |
 | Miss issue over a burst from all partitions | at most 1.0 cycle      | 1.0                                        | C1, 7119723  |
 | Coalescer loop                              | one cycle              | one cycle in RTL, loop paths met placed    | C1, 7119723  |
-| Coverage, lines and branches                | 90% each               | partition 100% and 100%, top 99.81% and 99.77% | b4faa76 (partition), 85c535d (top) |
+| Coverage, lines and branches                | 90% each               | partition 100% and 100%, top 99.81% and 99.77% | R6 4bc769a (partition), 85c535d (top) |
 | Partition placed setup at SS, `func`        | no worse than -55 ps   | +2.8 ps at 8 threads, +0.7 ps at 13        | C3 0d3dbc4, R4 77163fe |
-| Partition setup and hold at global route    | met at SS and FF       | setup -187.1 ps SS, hold +10.5 ps SS, +5.0 ps FF | R4, 77163fe |
-| Partition setup and hold, routed, extracted | met at SS and FF       | setup -205.8 ps SS (repair reached +0.06 ps before its failed reroute), hold +15.5 ps SS, +0.6 ps FF | R5, 0d3dbc4 |
-| Partition utilization and outline           | 54%, 2:1, long edge N  | 55.2% placed, 57.8% after the tree, 185.76 x 92.88 um | R4, 77163fe |
-| Partition congestion                        | no overflow            | 0 on M2 to M6 at global route, M6 bands for the top | R4, 77163fe |
-| Partition detailed route                    | no violation           | 20,240, 4,905 and 4,477 markers after the first three iterations | R4 77163fe, R5 0d3dbc4 |
-| Top channels and congestion                 | at most 12 um, no overflow | 11.664 and 11.880 um, overflow 30,257 at global route | T1, T4 |
-| Scan chains                                 | at most 300, within 2% | partition 24 of 279 and 280, top 22 of 281 and 282 | R4, T1 |
-| Hold buffers                                | under 8% of cell area  | partition 2.42% after the tree, top 5.98% after its tree with hold misses left | R4, T4 |
-| SLVT share                                  | at most 32% of cells   | partition 5.7% placed, top 3.7% placed     | P5, T4       |
-| Partition cells (planned 24,000)            | ceiling 48,000         | 33,224 synthesized, 38,368 after the tree  | C1, R4       |
-| Top's own cells (planned 14,000)            | ceiling 28,000         | 17,446 synthesized, 30,784 placed          | T4, 2158486  |
-| Mutants caught, partition                   | 85% and 70%            | 96.7% and 90%                              | C1, 7119723  |
+| Partition setup and hold at global route    | met at SS and FF       | setup -10.8 ps SS after two repair rounds, hold +13.7 ps SS, +5.0 ps FF | R6, 666230b |
+| Partition setup and hold, routed, extracted | met at SS and FF       | setup -40.8 ps SS `func` (105 endpoints), hold +12.0 ps SS, -8.1 ps FF (sign-off, no repair after routing) | R6, 4bc769a |
+| Partition utilization and outline           | 54%, 2:1, long edge N  | 54.7% placed, 58.15% final, 185.76 x 92.88 um | R6, 4bc769a |
+| Partition congestion                        | no overflow            | 0 on M2 to M6 at global route, M6 bands for the top | R6, 666230b |
+| Partition detailed route                    | no violation           | 20,240, 4,795 and 4,456 markers after three iterations (94.5 min at 10 threads) | R6, 666230b |
+| Top channels and congestion                 | at most 12 um, no overflow | 11.664 and 11.880 um, overflow 2,568 at global route (30,257 in T4) | T1, T5 666230b |
+| Scan chains                                 | at most 300, within 2% | partition 24 of 279 and 280 (final netlist shifted intact), top 22 of 281 and 282 | R6, T1 |
+| Hold buffers                                | under 8% of cell area  | partition 2.88% final, top 5.97% after its tree with hold misses left | R6, T5 |
+| SLVT share                                  | at most 32% of cells   | partition 7.43% final, top 3.7% placed     | R6, T4       |
+| Partition cells (planned 24,000)            | ceiling 48,000         | 33,186 synthesized, 38,870 final          | R6, 666230b  |
+| Top's own cells (planned 14,000)            | ceiling 28,000         | 17,446 synthesized, 30,950 placed, 39,049 after its tree | T5, 666230b  |
+| Mutants caught, partition                   | 85% and 70%            | 96.7% and 90%                              | R6, 4bc769a  |
 | Mutants caught, top                         | 85% and 70%            | 100% and 95%                               | C1, 7119723  |
-| IR drop, sign-off in three modes            | specification's limits | not measured: no routed database judged yet | none        |
+| IR drop, sign-off                           | 0.6% per rail          | partition `func` VDD 9.42%, VSS 3.56%; shift variant VDD 2.06%, VSS within (rows beside the macros unfed) | R6, 4bc769a |
 
 ## Status
 
@@ -77,26 +85,43 @@ and `coverage` passing at both levels; the four-state reset check; the
 constraints of both levels in three modes; scan stitching by location with
 lockup latches and a second stitch after the clock tree; the partition's
 port buffers, clock tree with the SRAM tap and M6 bands for the top; the
-top's fenced logic region and leaf clock gates; the project's own checks
+partition's route, finish, GDS and views, and its sign-off run in all three
+modes (run R6) with the items named above passing; the top's fenced logic
+region, leaf clock gates and global route to M8; the project's own checks
 (`flow/checks.mk`), each seen to fail on a bad input.
 
-Open, each listed in `signoff/pending` with its figure: the partition's
-detailed route, which leaves thousands of M2 end-of-line markers, the
-repair stage's detailed route, which crashes, and everything after it (GDS,
-final views, the whole sign-off run);
-the top's global route overflow (30,257 in T4), and the M7 capacity that
-global route leaves out in the rows of the partitions' M6 strap pairs (about
-14%, cause not found); the
-combinational path through the partition's reset-gated outputs (review R28);
-the top's own tree, 53 and 47 ps early at SS and FF, with hold misses left
-after repair; detailed route and GDS of the top; flat timing, which needs
-both routed levels. Three partition mutants and one top mutant survive
-within the bars (the pseudo-LRU update of another set at victim choice, a
-forced BIST read enable, the reset of the response queue's metadata, and the
-spine's fill data load enable, which no port shows).
+Open, each listed in `signoff/pending` with its figure:
+
+- Partition detailed route: 4,456 markers after three iterations, 2,436 of
+  them in the request queue's 40 x 30 um east of the tag macros, where
+  global route at the platform's reserve sees no overflow; a larger M2 and
+  M3 reserve does not converge once the tree is in. DRC and LVS shorts
+  follow from these markers.
+- Partition timing: the repair stage only reports, since its reroute
+  crashed (R5) and a reroute on the routed database needs 15 to 20 GB;
+  setup -40.8 ps at SS through the request address port buffers, hold
+  -8.1 ps at FF on two scan paths.
+- Partition IR drop: the core grid's M5 straps stop 2 um from every macro,
+  so the rows just above the return buffer and tag macros and above the west
+  banks have no strap via. A macro grid halo of 1.0 um above and below gives
+  them vias at the grid stage (93 and 86 instead of 27 and 14); not yet run
+  through the flow.
+- Partition scan ports: 73 scan-in pins over the slew limit at SS and 14
+  scan outputs without a port buffer.
+- Top: overflow 2,568 at the top logic region's east edge (scan enable tree,
+  scan chain ends and `cfg_rdata`); the first detailed iteration needs more
+  than 20 GB and about two hours, so no routed top, GDS or sign-off run;
+  the top is still laid out on views from before the R28 change; its own
+  tree 53 and 47 ps early at SS and FF (T4); flat timing fails in shift and
+  capture, where clock gates held open leave registers untimed.
+- Three partition mutants and one top mutant survive within the bars (the
+  pseudo-LRU update of another set at victim choice, a forced BIST read
+  enable, the reset of the response queue's metadata, and the spine's fill
+  data load enable, which no port shows).
 
 RTL freeze is declared at commit 13ab9d1 (specification, section 1.2). Later
-RTL changes need a cause from a report, a review finding or a failing test.
+RTL changes need a cause from a report, a review finding or a failing test;
+the one made so far is recorded in runs/rtl_after_freeze.rst.
 
 ## Using the repository
 
