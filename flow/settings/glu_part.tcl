@@ -92,7 +92,12 @@ set pin_channel      4.32
 set rail_width       0.018
 set strap_m5         {0.12 0.072 5.4 0.300}
 set strap_m6         {0.288 0.096 5.4 0.513}
-set macro_grid_halo  {2.0 2.0 2.0 2.0}
+# Core straps stop this far from a macro (left, bottom, right, top). Above and
+# below it stays under the 1.08 um placement halo, so that every row with
+# cells keeps its rail vias to the M5 straps. At 2.0 the rows just above the
+# return buffer and tag macros had none, and sign-off read 9.42% VDD drop
+# there (run R6).
+set macro_grid_halo  {2.0 1.0 2.0 1.0}
 
 # -----------------------------------------------------------------------------
 # Placement
