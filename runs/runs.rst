@@ -14,7 +14,13 @@ mutant scores of C1. Run C3 is the same on a clean clone of commit 0d3dbc4
 priority beside two detailed routes; its placement at 8 threads gave +2.8 ps
 setup, -1.1 ps hold, 35,600 cells and 55.23% utilization. Run C4 is the
 same on a clean clone of commit c277153, where every step passed in about 23
-minutes with the machine otherwise idle. Runs P5 to B1 are recorded in the record of scan
+minutes with the machine otherwise idle. Run C5 is the same on a clean clone
+of commit 4bc769a, where every step passed in about 40 minutes beside the
+partition's sign-off run and the top's detailed route; its placement at 8
+threads gave +2.9 ps setup, -1.4 ps hold, 35,738 cells and 55.29%
+utilization. Run C6 is the same on a clean clone of commit ac7e2ce (macro
+grid halo), where every step passed in about 27 minutes beside the top's
+sign-off run, with the same placement figures as C5. Runs P5 to B1 are recorded in the record of scan
 stitching and hold cells, runs R1 to R5 in the partition first route record,
 run R6 in the partition second route record, and runs T1 to T5, L1, L2 and
 G1 in the top level first pass record. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,

@@ -325,4 +325,12 @@ The first detailed iteration at 4 threads reached 50% after 52 minutes with
 27,203 violations and 20 GB, and was stopped there. Its memory grew by about
 0.7 GB a minute, and thread count made no difference to it (T4 at 6 threads
 reached 18 to 22 GB). The route stage now stops after the first iteration
-while overflow remains.
+while overflow remains (commit 4bc769a). Run again that way at 8 threads
+with the machine otherwise lightly loaded, the iteration took 67.8 minutes,
+peaked at 24.6 GB and left 37,758 violations. The finish stage and the GDS
+followed (``make top-finish top-gds`` with the routed partition's GDS of run
+R6, whose abstract equals that of the views used here). The top's routed
+database reads -851.3 ps setup through the R28 reset path to the leaf clock
+gate enables and -112.9 ps hold. Its layout is pictured in
+runs/glu_top_route_t5.png (M2 blue, M3 green, M4 orange, M5 magenta, M6
+red, M7 grey), drawn from that GDS.

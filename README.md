@@ -11,7 +11,7 @@ functional, scan shift and scan capture modes.
 
 ![Partition final layout, run R6, commits 666230b and 4bc769a: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r6.png)
 
-![Top placement on estimated partition views, run T3, commit 85c535d](runs/glu_top_place_t3.png)
+![Top after one detailed route iteration, run T5, commits 666230b and 4bc769a, partition GDS of run R6: M7 grey](runs/glu_top_route_t5.png)
 
 The design is **not signed off**. The RTL and both testbenches are complete at
 full size, and the RTL is frozen, with one later change for a review finding
@@ -31,9 +31,12 @@ on the scan ports.
 
 The top's global route now reaches M8 at no capacity, which gives M7 back
 its tracks over the partitions, and its fence takes the cells that only it
-feeds, so its overflow fell from 30,257 to 2,568 (run T5). Its detailed
-route needs more than 20 GB and about two hours for its first iteration, so
-the top has no routed database, GDS or sign-off run yet.
+feeds, so its overflow fell from 30,257 to 2,568 (run T5). With that
+overflow its route stage stops after the first detailed iteration (68
+minutes at 8 threads, 24.6 GB, 37,758 violations), and the finish stage and
+GDS follow, with the partition's GDS of R6. The top is still laid out on
+partition views from before the R28 change, so its worst path (-851.3 ps)
+runs through the partition's old reset-gated outputs.
 
 ## Targets and results
 
@@ -74,6 +77,7 @@ runs/part_route_second.rst).
 | Top's own cells (planned 14,000)            | ceiling 28,000         | 17,446 synthesized, 30,950 placed, 39,049 after its tree | T5, 666230b  |
 | Mutants caught, partition                   | 85% and 70%            | 96.7% and 90%                              | R6, 4bc769a  |
 | Mutants caught, top                         | 85% and 70%            | 100% and 95%                               | C1, 7119723  |
+| Flat timing across the hierarchy            | met at SS and FF       | setup -1,407.2 ps SS, -859.1 ps FF; hold -103.6 ps SS, -101.3 ps FF (`func`) | T5 with R6, ac7e2ce |
 | IR drop, sign-off                           | 0.6% per rail          | partition `func` VDD 9.42%, VSS 3.56%; shift variant VDD 2.06%, VSS within (rows beside the macros unfed) | R6, 4bc769a |
 
 ## Status
@@ -109,11 +113,13 @@ Open, each listed in `signoff/pending` with its figure:
 - Partition scan ports: 73 scan-in pins over the slew limit at SS and 14
   scan outputs without a port buffer.
 - Top: overflow 2,568 at the top logic region's east edge (scan enable tree,
-  scan chain ends and `cfg_rdata`); the first detailed iteration needs more
-  than 20 GB and about two hours, so no routed top, GDS or sign-off run;
-  the top is still laid out on views from before the R28 change; its own
-  tree 53 and 47 ps early at SS and FF (T4); flat timing fails in shift and
-  capture, where clock gates held open leave registers untimed.
+  scan chain ends and `cfg_rdata`), so its route stage stops after one
+  detailed iteration with 37,758 violations (T5); the top is still laid out
+  on views from before the R28 change; its own tree 53 and 47 ps early at SS
+  and FF (T4). Flat timing of the routed top T5 with the R6 partitions fails
+  in `func` (setup -1,407.2 ps SS, hold -103.6 ps SS, worst from the
+  `scan_in` ports into partition registers) and has not been run in shift
+  and capture, where clock gates held open leave registers untimed.
 - Three partition mutants and one top mutant survive within the bars (the
   pseudo-LRU update of another set at victim choice, a forced BIST read
   enable, the reset of the response queue's metadata, and the spine's fill
