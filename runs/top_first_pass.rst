@@ -334,3 +334,33 @@ database reads -851.3 ps setup through the R28 reset path to the leaf clock
 gate enables and -112.9 ps hold. Its layout is pictured in
 runs/glu_top_route_t5.png (M2 blue, M3 green, M4 orange, M5 magenta, M6
 red, M7 grey), drawn from that GDS.
+
+A sign-off run was made on T5's files with a copy of signoff/glu_top.toml
+that names them, reading the R6 partition's views, GDS and run. It was
+stopped before its DRC and timing audits finished. Lock, design, bench,
+coverage, mutants, size, gatesim, equiv, rtl, placement, grid, macros,
+parasitics and corners passed their items. The top's power section had
+named the SRAMs, which sit inside the partition, so power and IR were run
+again on their own without that entry (475.2 mW, each partition counted at
+its run's 57.1 mW). The open items are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - T5 with R6 partition views
+   * - slack
+     - setup -649.4 ps SS ``func`` from ``scan_in[51]`` to
+       ``u_part2/scan_in[3]`` (1,965 endpoints), hold -96.7 ps SS from
+       ``core4_rsp_ready`` into ``u_part4``; the R28 path no longer appears
+   * - ir
+     - VDD 20.2%, VSS 25.1% at SS
+   * - electrical
+     - 1,994 pins over the slew limit at SS (worst 2.27 ns), no repair
+       having run with overflow
+   * - routing, lvs
+     - the first iteration's violations; 1,228 shorts
+   * - structure, crossings
+     - 16 unread ``reg_wdata`` inputs; ``hold_wdata`` registers of the
+       register port reach ``scan_out`` ports without a qualifier

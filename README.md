@@ -35,8 +35,10 @@ feeds, so its overflow fell from 30,257 to 2,568 (run T5). With that
 overflow its route stage stops after the first detailed iteration (68
 minutes at 8 threads, 24.6 GB, 37,758 violations), and the finish stage and
 GDS follow, with the partition's GDS of R6. The top is still laid out on
-partition views from before the R28 change, so its worst path (-851.3 ps)
-runs through the partition's old reset-gated outputs.
+partition views from before the R28 change. A sign-off run on it with the
+R6 views (stopped before its DRC finished) reads setup -649.4 ps at SS from
+the scan input ports, hold -96.7 ps, IR drop of 20% and 25%, and slew
+misses, besides the routing violations; the R28 path no longer appears.
 
 ## Targets and results
 
