@@ -122,6 +122,10 @@ Open, each listed in `signoff/pending` with its figure:
   in `func` (setup -1,407.2 ps SS, hold -103.6 ps SS, worst from the
   `scan_in` ports into partition registers) and has not been run in shift
   and capture, where clock gates held open leave registers untimed.
+- Partition power: the fake SRAMs' Liberty already carries internal power,
+  and `power.macro_mw` in signoff/glu_part.toml adds the planned figures on
+  top, so the partition's 57.1 mW (run R6) counts macro power twice; not
+  changed in this pass.
 - Three partition mutants and one top mutant survive within the bars (the
   pseudo-LRU update of another set at victim choice, a forced BIST read
   enable, the reset of the response queue's metadata, and the spine's fill
