@@ -122,14 +122,20 @@ puts "at global route, before repair: $global_before"
 # margins of 20, 15 and 5 ps, was still buffering after 20 to 25 minutes
 # (runs R7c to R7e), and repair_design with a slew margin ran 18 minutes
 # (run R7b). The margins stay with the tree stage.
+# Hold repair on global route parasitics reroutes the nets of every buffer
+# that it adds as it goes: with the settings of run R6 it was still in hold
+# repair after 45 minutes on the tree of run R7b. Hold paths are short, so
+# it works on placement parasitics here, inside an incremental route that
+# routes the new nets once at its end.
 for {set round 1} {$round <= 2} {incr round} {
   repair_design
   hold_test_controls
   repair_timing -setup -skip_pin_swap -sequence unbuffer,sizeup,swap,buffer
   free_test_controls
-  repair_hold 5
 
+  estimate_parasitics -placement
   global_route -start_incremental
+  repair_hold 5
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   set_placement_padding -global -left 0 -right 0
