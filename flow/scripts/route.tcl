@@ -115,8 +115,8 @@ estimate_parasitics -global_routing
 set global_before [route_timing]
 puts "at global route, before repair: $global_before"
 
-# Two rounds, because legalization and the incremental route of the first
-# round's cells cost some of what it repaired.
+# Two rounds, because legalization and the new route of the first round's
+# cells cost some of what it repaired.
 # No margins here: each added or resized cell reroutes its nets globally.
 # A setup margin of 30 ps left so many hold misses that hold repair, at
 # margins of 20, 15 and 5 ps, was still buffering after 20 to 25 minutes
@@ -125,8 +125,29 @@ puts "at global route, before repair: $global_before"
 # Hold repair on global route parasitics reroutes the nets of every buffer
 # that it adds as it goes: with the settings of run R6 it was still in hold
 # repair after 45 minutes on the tree of run R7b. Hold paths are short, so
-# it works on placement parasitics here, inside an incremental route that
-# routes the new nets once at its end.
+# it works on placement parasitics here. The incremental route that then
+# took up the new and moved cells' nets was still in its maze routing 30
+# minutes into the first round (run R7f), where the whole route takes under
+# three minutes; it may move those nets alone to clear its overflow. So each
+# round ends with a new global route of every net.
+proc global_route_all {report} {
+  utl::teeStringBegin
+  global_route -congestion_iterations 50 -congestion_report_file $report
+  set text [utl::teeStringEnd]
+  set overflow ""
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> h v total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    error "global route: no overflow total in the router's report"
+  }
+  if {$overflow > 0} {
+    error "global route after repair: $overflow overflow"
+  }
+}
+
 for {set round 1} {$round <= 2} {incr round} {
   repair_design
   hold_test_controls
@@ -134,13 +155,14 @@ for {set round 1} {$round <= 2} {incr round} {
   free_test_controls
 
   estimate_parasitics -placement
-  global_route -start_incremental
   repair_hold 5
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   set_placement_padding -global -left 0 -right 0
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+  set start [clock seconds]
+  global_route_all $reports/route_congestion_round$round.rpt
+  puts "global route after repair round $round: [expr {[clock seconds] - $start}] s"
   estimate_parasitics -global_routing
   puts "at global route, after repair round $round: [route_timing]"
 }
