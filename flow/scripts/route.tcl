@@ -69,28 +69,33 @@ puts "M6 bands for the top: $bands of $top_m6_band um"
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
-# Without -allow_congestion the router stops with an error on overflow.
-set start [clock seconds]
-utl::teeStringBegin
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $reports/route_congestion.rpt
-set route_text [utl::teeStringEnd]
-set channel [open $reports/route_global.rpt w]
-puts $channel $route_text
-close $channel
-
-set overflow ""
-foreach line [split $route_text \n] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> h v total]} {
-    set overflow $total
+# Without -allow_congestion the router stops with an error on overflow. The
+# router's report is written to FILE, and an overflow or a report without
+# its total stops the stage.
+proc global_route_all {congestion file} {
+  utl::teeStringBegin
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion
+  set text [utl::teeStringEnd]
+  set channel [open $file w]
+  puts $channel $text
+  close $channel
+  set overflow ""
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> h v total]} {
+      set overflow $total
+    }
   }
+  if {$overflow eq ""} {
+    error "global route: no overflow total in the router's report"
+  }
+  if {$overflow > 0} {
+    error "global route: $overflow overflow"
+  }
+  return $overflow
 }
-if {$overflow eq ""} {
-  error "global route: no overflow total in the router's report"
-}
-if {$overflow > 0} {
-  error "global route: $overflow overflow"
-}
+
+set start [clock seconds]
+set overflow [global_route_all $reports/route_congestion.rpt $reports/route_global.rpt]
 puts "global route: no overflow, [expr {[clock seconds] - $start}] s"
 
 # -----------------------------------------------------------------------------
@@ -130,24 +135,6 @@ puts "at global route, before repair: $global_before"
 # minutes into the first round (run R7f), where the whole route takes under
 # three minutes; it may move those nets alone to clear its overflow. So each
 # round ends with a new global route of every net.
-proc global_route_all {report} {
-  utl::teeStringBegin
-  global_route -congestion_iterations 50 -congestion_report_file $report
-  set text [utl::teeStringEnd]
-  set overflow ""
-  foreach line [split $text \n] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> h v total]} {
-      set overflow $total
-    }
-  }
-  if {$overflow eq ""} {
-    error "global route: no overflow total in the router's report"
-  }
-  if {$overflow > 0} {
-    error "global route after repair: $overflow overflow"
-  }
-}
-
 for {set round 1} {$round <= 2} {incr round} {
   repair_design
   hold_test_controls
@@ -161,7 +148,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set_placement_padding -global -left 0 -right 0
   check_placement -verbose
   set start [clock seconds]
-  global_route_all $reports/route_congestion_round$round.rpt
+  global_route_all $reports/route_congestion_round$round.rpt $reports/route_global_round$round.rpt
   puts "global route after repair round $round: [expr {[clock seconds] - $start}] s"
   estimate_parasitics -global_routing
   puts "at global route, after repair round $round: [route_timing]"
