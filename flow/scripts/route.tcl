@@ -120,39 +120,33 @@ estimate_parasitics -global_routing
 set global_before [route_timing]
 puts "at global route, before repair: $global_before"
 
-# Two rounds, because legalization and the new route of the first round's
-# cells cost some of what it repaired.
-# No margins here: each added or resized cell reroutes its nets globally.
-# A setup margin of 30 ps left so many hold misses that hold repair, at
-# margins of 20, 15 and 5 ps, was still buffering after 20 to 25 minutes
-# (runs R7c to R7e), and repair_design with a slew margin ran 18 minutes
-# (run R7b). The margins stay with the tree stage.
-# Hold repair on global route parasitics reroutes the nets of every buffer
-# that it adds as it goes: with the settings of run R6 it was still in hold
-# repair after 45 minutes on the tree of run R7b. Hold paths are short, so
-# it works on placement parasitics here. The incremental route that then
-# took up the new and moved cells' nets was still in its maze routing 30
-# minutes into the first round (run R7f), where the whole route takes under
-# three minutes; it may move those nets alone to clear its overflow. So each
-# round ends with a new global route of every net.
-for {set round 1} {$round <= 2} {incr round} {
-  repair_design
-  hold_test_controls
-  repair_timing -setup -skip_pin_swap -sequence unbuffer,sizeup,swap,buffer
-  free_test_controls
-
-  estimate_parasitics -placement
-  repair_hold 5
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  check_placement -verbose
-  set start [clock seconds]
-  global_route_all $reports/route_congestion_round$round.rpt $reports/route_global_round$round.rpt
-  puts "global route after repair round $round: [expr {[clock seconds] - $start}] s"
-  estimate_parasitics -global_routing
-  puts "at global route, after repair round $round: [route_timing]"
-}
+# One round of setup repair on the global routes' parasitics, in which the
+# resizer reroutes each changed net itself, then legalization, whose moved
+# nets the incremental route takes up. No margins and no hold repair here:
+# - A setup margin of 30 ps left so many hold misses that hold repair, at
+#   margins of 20, 15 and 5 ps, was still buffering after 20 to 25 minutes
+#   (runs R7c to R7e), and repair_design with a slew margin ran 18 minutes
+#   (run R7b).
+# - Hold repair on these parasitics reroutes the nets of every buffer that
+#   it adds: with the settings of run R6 it was still in hold repair after
+#   45 minutes on the tree of run R7b.
+# - On placement parasitics it added 215 hold buffers in a minute, but the
+#   incremental route that then took up their nets was still in its maze
+#   routing 30 minutes into the round (run R7f), and a new global route of
+#   every net after it ended with an overflow of 60 after 50 iterations, and
+#   7% more wire (run R7g), where the first route had needed 11.
+# Hold is repaired with a margin of 10 ps after the tree, and what global
+# route costs of it is reported here and left to sign-off.
+repair_design
+hold_test_controls
+repair_timing -setup -skip_pin_swap -sequence unbuffer,sizeup,swap,buffer
+free_test_controls
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 connect_supplies
 check_supplies
 
