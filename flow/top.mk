@@ -95,6 +95,19 @@ $(TOP_BUILD)/stamps/top_route: $(TOP_BUILD)/6_cts.odb FORCE
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/stamps/top_route
 	$(call run_top,route)
 
+# Global route alone, on the tree's database, for judging a change before
+# the detailed route; it writes reports/global_only.txt and no checkpoint.
+.PHONY: top-global
+top-global: $(TOP_BUILD)/6_cts.odb
+	@echo "openroad top_route to global route for glu_top"
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@rm -f $(TOP_BUILD)/reports/global_only.txt
+	@DESIGN=glu_top BUILD_DIR=$(TOP_BUILD) SETTINGS=$(LAYOUT_SETTINGS) ROUTE_STOP=global \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+	  -log $(TOP_BUILD)/logs/top_global.log $(FLOW_SCRIPTS)/top_route.tcl > $(TOP_BUILD)/logs/top_global.out 2>&1 \
+	  || { grep -v ODB-0227 $(TOP_BUILD)/logs/top_global.out | tail -20; exit 1; }
+	@test -s $(TOP_BUILD)/reports/global_only.txt
+
 $(TOP_BUILD)/stamps/top_finish: $(TOP_BUILD)/7_route.odb FORCE
 	$(call stamp,$< $(TOP_COMMON) $(FLOW_SCRIPTS)/top_finish.tcl)
 

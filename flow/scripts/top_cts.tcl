@@ -329,10 +329,20 @@ set_placement_padding -global -left 0 -right 0
 
 # A chain sits between a clock net and its loads and holds two kinds of
 # stage: delay cells stacked at its start, and wire stages, each a pair of
-# clock buffers that takes the clock east along the central channel and
-# back. Wire delay is the same at every corner
-# and cell delay is not, so the mix of the two sets the chain's FF to SS
-# ratio, and both corners can be matched at once.
+# clock buffers that takes the clock 100 um north or south inside the top
+# logic region and back, on its vertical layers. Wire delay is the same at
+# every corner and cell delay is not, so the mix of the two sets the chain's
+# FF to SS ratio, and both corners can be matched at once.
+# In run T6 the wire stages ran east through the central channel's entrance
+# at the region's east edge and back, where global route overflowed, and
+# their routed delay was far from the placement estimate: the register
+# port's chain of five wire stages was fitted to 468.4 ps at FF and the
+# routed register port read 690.7 ps, so that in the test modes, where both
+# trees take the same phase, its registers were clocked about 0.2 ns after
+# the top's others and missed hold on the paths between them. Delay cells
+# alone (run T7a) left the register port 76 ps short at FF and column 0's
+# trunk 50 ps, since every cell here is about 1.8 times slower at SS than
+# at FF, and the partitions' latency 1.5 times.
 set trunk_y [expr {$spine_channel + [microns [$part getHeight]] + $central_channel / 2}]
 lassign $clock_root root_x
 set chain_stages [dict create]
@@ -348,9 +358,10 @@ proc build_chain {name cells wires} {
     set net [add_stage $net ${name}_[incr index] $cell_master [expr {$::root_x + 1.0}] $y]
     lappend stages ${name}_$index
   }
+  # Chains above the trunk's row turn north, those below it south.
+  set far [expr {$y > $::trunk_y ? $y + $::delay_segment : $y - $::delay_segment}]
   for {set i 0} {$i < $wires} {incr i} {
-    set x [expr {$::root_x + 1.0 + $::delay_segment}]
-    set net [add_stage $net ${name}_[incr index] $::clock_buffer $x $y]
+    set net [add_stage $net ${name}_[incr index] $::clock_buffer [expr {$::root_x + 1.0}] $far]
     lappend stages ${name}_$index
     set net [add_stage $net ${name}_[incr index] $::clock_buffer [expr {$::root_x + 1.0}] $y]
     lappend stages ${name}_$index

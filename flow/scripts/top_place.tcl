@@ -276,6 +276,14 @@ check_constraints $reports/place_check_setup.rpt
 estimate_parasitics -placement
 repair_design
 
+# test_mode is held at 0 by the functional constraints, so repair_design
+# leaves its net alone: in run T6 its loads, the clock multiplexers' selects
+# among them, saw 2.17 ns of slew at SS (limit 0.32 ns). Its net is repaired
+# with the case analysis lifted.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 clear_partitions
 join_fence
 set_placement_padding -global -left 1 -right 1

@@ -98,6 +98,20 @@ report_checks -path_delay max -fields {slew cap fanout} > $reports/grt_paths_max
 set grt_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set grt_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
+# A run to global route only (make top-global) stops here, so that a change
+# to placement or the tree is judged by its overflow and slack before the
+# detailed router's hours.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  set channel [open $reports/global_only.txt w]
+  puts $channel [format "%-22s %s" overflow $overflow]
+  puts $channel [format "%-22s %.1f" wns_before_repair_ps $grt_wns_before]
+  puts $channel [format "%-22s %.1f" wns_ps $grt_wns]
+  puts $channel [format "%-22s %.1f" hold_ps $grt_hold]
+  close $channel
+  puts [exec cat $reports/global_only.txt]
+  exit
+}
+
 # -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
