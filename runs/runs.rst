@@ -29,7 +29,7 @@ modes), where every step passed in about 29 minutes beside the top's
 sign-off run and flat timing. Runs P5 to B1 are recorded in the record of scan
 stitching and hold cells, runs R1 to R5 in the partition first route record,
 run R6 in the partition second route record, run R7 in the partition third
-route record, and runs T1 to T6, L1, L2 and G1 in the top level first pass
+route record, and runs T1 to T7c, L1, L2 and G1 in the top level first pass
 record. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
@@ -310,3 +310,12 @@ gives the detailed router's markers where it ran.
      - 36,818 after one iteration
      - 38,396
      - R6 views, grid halo 0.108 um, route stage at commit e9ff7a2
+   * - T7c
+     - top global route
+     - -603.3
+     - not read
+     - -71.4
+     - 1,683
+     - not run
+     - 38,481 after the tree
+     - R6 views, wire stages inside the top logic region, ``test_mode`` repair, commit 66f65cd; T7a and T7b in the record

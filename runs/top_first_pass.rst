@@ -635,3 +635,82 @@ clock pin clocked on both edges in each).
    * - FF ``capture``
      - +284.3 ps
      - -211.2 ps (-112.8 ps across)
+
+6.6 Runs T7a to T7c, judged at global route
+-------------------------------------------
+
+Three changes were tried on T6's floorplan and partition views (R6), each
+run through placement and the tree to global route alone (``make top-global
+TOP_BUILD=build/top_t7 PART_VIEWS=build/part_r6/views THREADS=3``, a target
+added here that stops the route stage after global route and writes
+reports/global_only.txt).
+
+* Fill broadcast registers. T6's congestion report put 1,627 of its 1,703
+  overflow within 14 um east of the top logic region (x 30 to 44 um), and
+  ``row_fill_data`` nets crossed 487 of the 1,070 overflowing cells (787 of
+  the overflow). Row 1's 256 ``row_fill_data`` registers stood at y 90 to
+  196 um (median 168 um), near their source at the north edge, while their
+  loads are the four spine ports in the south spine channel. T7a and T7b
+  held each row's registers (282 with ``row_fill_addr``) in a block at half
+  density at its own end of the region through global placement.
+* Delay chains. T6's chains took wire stages of 100 um east through the
+  same channel entrance and back. The register port's chain of five wire
+  stages was fitted to 468.4 ps at FF, and the routed register port read
+  690.7 ps, so that in the test modes, where both top trees take the same
+  phase, the register port's flops are clocked about 0.2 ns after the top's
+  other flops (the capture hold misses of section 6.5). T7a used delay cells
+  alone; T7b and T7c turn the wire stages north or south inside the region,
+  on its vertical layers.
+* ``test_mode`` repair. The functional constraints hold ``test_mode`` at 0,
+  so repair_design left its net alone, and sign-off read 2.17 ns of slew at
+  the clock multiplexers' selects (T6). Placement now repeats repair_design
+  with the case analysis lifted; in T7c it found that one net and added four
+  buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Run
+     - Changes
+     - Chains against target, SS / FF
+     - Global route
+   * - T6
+     - (reference)
+     - register port 720.8 / 468.4 against 750.1 / 493.4 ps
+     - overflow 1,708; WNS -668.7 ps, hold -62.2 ps
+   * - T7a
+     - row blocks, cells-only chains
+     - register port 772.7 / 416.7 against 749.4 / 493.1 ps (8 cells);
+       column 0 479.9 / 292.3 against 509.9 / 342.1 ps (12 cells, the cap)
+     - not reached: the tree stage's script was edited while the stage
+       ran, and the session stopped on a parse error before its report
+   * - T7b
+     - row blocks, vertical wire stages, ``test_mode`` repair
+     - register port 734.4 / 476.7 against 748.4 / 493.0 ps
+     - overflow 8,378 (M6 3,409, M4 1,756, M2 1,480); WNS -730.7 ps
+   * - T7c
+     - vertical wire stages, ``test_mode`` repair
+     - register port 792.5 / 485.1 against 749.1 / 493.3 ps
+     - overflow 1,683 (M6 1,043, M4 346, M2 203); WNS -603.3 ps, hold
+       -71.4 ps
+
+Delay cells alone cannot match both corners: every cell here is about 1.8
+times slower at SS than at FF, and the partitions' total latency 1.5 times.
+The row blocks made a new hotspot at the region's north end (2,956 overflow
+at x 20 to 40 um, y 200 to 220 um, on ``row_fill_data`` and the packet
+memory port's ``port_fill_data`` nets, which share that end) and doubled the
+overflow at the central channel's entrance; they were taken out again.
+
+T7c is the committed flow (commit given in the run table). After its tree:
+setup -462.5 ps SS and -77.1 ps FF, hold -6.3 and -38.7 ps, 38,481 cells, 2,845 hold
+buffers (4.92% of cell area); partition clock pins 12.9 ps apart at SS. Its
+global route overflow is T6's: 1,575 of 1,676 in the congestion report lie
+at x 30 to 40 um and y 90 to 135 um, around the central channel's entrance
+between partitions 0 and 4, where the chains (``scan_in`` at 952 cells) and
+configuration nets of partitions 1 to 3 and 5 to 7 enter the channel. The
+partition's scan ports lie 13.9 to 43.6 um from its south edge (R6
+abstract), which puts those of partitions 0 and 4 at y 130 to 160 um and 61
+to 91 um, beside the same entrance. T7c was not routed in detail in this pass, since its detailed route
+(24 GB in T6) did not fit beside the partition's route and the sign-off run
+on T6.
