@@ -699,12 +699,14 @@ Delay cells alone cannot match both corners: every cell here is about 1.8
 times slower at SS than at FF, and the partitions' total latency 1.5 times.
 The row blocks made a new hotspot at the region's north end (2,956 overflow
 at x 20 to 40 um, y 200 to 220 um, on ``row_fill_data`` and the packet
-memory port's ``port_fill_data`` nets, which share that end) and doubled the
-overflow at the central channel's entrance; they were taken out again.
+memory port's ``port_fill_data`` nets, which share that end) and nearly
+tripled the overflow at the central channel's entrance (4,355 against 1,523
+at x 30 to 40 um, y 80 to 140 um); they were taken out again.
 
 T7c is the committed flow (commit given in the run table). After its tree:
-setup -462.5 ps SS and -77.1 ps FF, hold -6.3 and -38.7 ps, 38,481 cells, 2,845 hold
-buffers (4.92% of cell area); partition clock pins 12.9 ps apart at SS. Its
+setup -462.5 ps SS and -77.1 ps FF, hold -6.3 and -38.7 ps, 38,481 cells,
+2,845 hold buffers (4.92% of cell area); partition clock pins 12.9 ps apart
+at SS. Its
 global route overflow is T6's: 1,575 of 1,676 in the congestion report lie
 at x 30 to 40 um and y 90 to 135 um, around the central channel's entrance
 between partitions 0 and 4, where the chains (``scan_in`` at 952 cells) and
@@ -714,3 +716,31 @@ abstract), which puts those of partitions 0 and 4 at y 130 to 160 um and 61
 to 91 um, beside the same entrance. T7c was not routed in detail in this pass, since its detailed route
 (24 GB in T6) did not fit beside the partition's route and the sign-off run
 on T6.
+
+6.7 Recorded sign-off run on T6
+-------------------------------
+
+``signoff run signoff/glu_top.toml --record -j 5`` was run on T6's files as
+they stand in build/glu_top (layout scripts of commit e9ff7a2, R6 views, GDS
+and sign-off run of the partition), with every check (2 h 28 min, 13.4 GB
+peak, beside the partition's route). Verdict SIGNOFF OPEN: 21 checks pass
+(lock, size, design, placement, structure, grid, macros, crossings, equiv,
+parasitics, corners, coverage, power, bench, gatesim, rtl, mutants,
+exceptions, constrained, sdc, goals); open are routing, ir, drc, lvs,
+slack, clocks, electrical and levels, with the figures of section 6.5:
+
+* slack: setup -700.7 ps (``scan_in[74]`` into ``u_part3``), hold -795.1 ps
+  in ``shift`` (``core2_rsp_ready`` into ``u_part2``), -62.9 ps in
+  ``func``, -249.6 ps in ``capture``;
+* clocks: port register skew 100.3 ps at SS in ``func`` (20 of 427 port
+  registers over 55.6 ps);
+* drc: 7,915 s on 373 of the die's 1,863 windows, open on M3 to M7 rules
+  at the top logic region's east edge (2,491 M4 bends among them);
+* ir: VDD 3.98%, VSS 4.37%; lvs: 1,288 shorts; electrical: 1,617 pins over
+  the slew limit at SS;
+* levels: the partition's run (R6) is OPEN.
+
+Its 16 figures are the glu_top rows of runs/signoff.csv: power 475.05 mW,
+cell area 5,892.2 um2, wire 1,272,420 um, 65,561 timed endpoints. The
+register port's surviving mutant (the spine's fill data load enable,
+``glu_spine_port.sv`` line 51) is the one listed before.
