@@ -28,12 +28,12 @@ C8 is the same on a clean clone of commit 77bd96e (flat timing in the test
 modes), where every step passed in about 29 minutes beside the top's
 sign-off run and flat timing. Runs P5 to B1 are recorded in the record of scan
 stitching and hold cells, runs R1 to R5 in the partition first route record,
-run R6 in the partition second route record, run R7 in the partition third
-route record, and runs T1 to T7c, L1, L2 and G1 in the top level first pass
+run R6 in the partition second route record, runs R7 to R7h in the
+partition third route record, and runs T1 to T7c, L1, L2 and G1 in the top level first pass
 record. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
-Only R6 has finished detailed routing, with markers left. The DRC column
+Only R6 and R7h have finished detailed routing, with markers left. The DRC column
 gives the detailed router's markers where it ran.
 
 .. list-table::
@@ -310,6 +310,15 @@ gives the detailed router's markers where it ran.
      - 36,818 after one iteration
      - 38,396
      - R6 views, grid halo 0.108 um, route stage at commit e9ff7a2
+   * - R7h
+     - partition, routed and extracted
+     - -67.0
+     - -2.07
+     - -27.5
+     - 0
+     - 4,341 after 3 iterations
+     - 39,290
+     - route stage at commit 69fd947 on R7b's tree, one setup repair round at global route and no hold repair there; finish, GDS, views and sign-off run
    * - T7c
      - top global route
      - -603.3

@@ -742,5 +742,12 @@ slack, clocks, electrical and levels, with the figures of section 6.5:
 
 Its 16 figures are the glu_top rows of runs/signoff.csv: power 475.05 mW,
 cell area 5,892.2 um2, wire 1,272,420 um, 65,561 timed endpoints. The
-register port's surviving mutant (the spine's fill data load enable,
+top's surviving mutant (the spine's fill data load enable,
 ``glu_spine_port.sv`` line 51) is the one listed before.
+
+The shift IR variant on the same files (``signoff run signoff/glu_top.toml
+--only power,ir -D power_mode=shift -D power_run="test=shift"``, 11 min)
+reads 466.72 mW, VDD 3.98% and VSS 4.37%, as in ``func``: the partitions
+count with their R6 power in both, and the worst nodes are the partitions'
+own (0.672 to 0.682 V, each reported at one point), while the top's cells
+read at least 0.6928 V (7.2 mV, 1.0%).
