@@ -26,7 +26,10 @@ in about 30 minutes beside two detailed routes; its placement at 8 threads
 gave +3.1 ps setup, -1.4 ps hold, 35,736 cells and 55.43% utilization. Run
 C8 is the same on a clean clone of commit 77bd96e (flat timing in the test
 modes), where every step passed in about 29 minutes beside the top's
-sign-off run and flat timing. Runs P5 to B1 are recorded in the record of scan
+sign-off run and flat timing. Run C9 is the same on a clean clone of commit
+998e1bf (partition run R7h and the recorded sign-off runs), where every
+step passed in about 31 minutes beside the top's detailed route; its
+placement at 8 threads gave the figures of C7. Runs P5 to B1 are recorded in the record of scan
 stitching and hold cells, runs R1 to R5 in the partition first route record,
 run R6 in the partition second route record, runs R7 to R7h in the
 partition third route record, and runs T1 to T7c, L1, L2 and G1 in the top level first pass

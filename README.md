@@ -163,7 +163,8 @@ and `signoff run --early` at both levels). `make model` runs the Rumur
 protocol models (outside CI). `make part-final` builds the partition to its
 GDS and views (stages part-place, part-cts, part-route, part-eco,
 part-finish, part-gds, part-views), `make top-layout` the top to its GDS on
-those views (`PART_VIEWS` names another folder of views), and `make signoff`
+those views (`PART_VIEWS` names another folder of views; `make top-global`
+stops after global route, to judge a change), and `make signoff`
 both levels, the sign-off runs and the project's own checks. Build outputs
 go to `build/`.
 
