@@ -323,11 +323,11 @@ gives the detailed router's markers where it ran.
      - 39,290
      - route stage at commit 69fd947 on R7b's tree, one setup repair round at global route and no hold repair there; finish, GDS, views and sign-off run
    * - T7c
-     - top global route
-     - -603.3
+     - top, routed and extracted
+     - -673.7
      - not read
-     - -71.4
+     - -125.0
      - 1,683
-     - not run
+     - 35,899 after one iteration
      - 38,481 after the tree
-     - R6 views, wire stages inside the top logic region, ``test_mode`` repair, commit 66f65cd; T7a and T7b in the record
+     - R6 views, wire stages inside the top logic region, ``test_mode`` repair, commit 66f65cd; global route at -603.3 ps; T7a and T7b in the record

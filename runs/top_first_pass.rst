@@ -751,3 +751,50 @@ reads 466.72 mW, VDD 3.98% and VSS 4.37%, as in ``func``: the partitions
 count with their R6 power in both, and the worst nodes are the partitions'
 own (0.672 to 0.682 V, each reported at one point), while the top's cells
 read at least 0.6928 V (7.2 mV, 1.0%).
+
+6.8 Run T7c routed
+------------------
+
+T7c's route stage then ran beside the partition's sign-off run (``make
+top-route TOP_BUILD=build/top_t7 PART_VIEWS=build/part_r6/views
+THREADS=5``): no repair at global route with the overflow of 1,683, one
+detailed iteration in 112 minutes (24.3 GB) leaving 35,899 violations
+(T6: 36,818). ``make top-finish top-clocks`` on it read the following at
+the routed, extracted top (no GDS was made).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item, SS / FF
+     - T6
+     - T7c
+   * - Partition clock pins, spread
+     - 137.8 / 103.1 ps
+     - 85.7 / 68.1 ps
+   * - Partitions' total latency (pins and view)
+     - 881.7 / 567.6 ps
+     - 835.0 / 542.7 ps
+   * - Top registers, mean
+     - 904.3 / 585.5 ps
+     - 903.4 / 585.7 ps
+   * - Register port registers, mean
+     - 1,007.6 / 690.7 ps
+     - 884.7 / 573.7 ps
+   * - Setup WNS
+     - -705.9 ps
+     - -673.7 ps
+   * - Hold WNS
+     - -55.1 / -71.2 ps
+     - -113.0 / -125.0 ps
+
+With its wire stages inside the top logic region, the register port's
+registers now sit 19 ps before the top's other registers at SS and 12 ps
+at FF, where T6 had them 103 and 105 ps after, so the test-mode hold misses
+between the two trees should shrink; the test modes were not timed on T7c.
+The trunks to partitions 0 and 4 came out early instead (553.4 and 547.7 ps
+at SS against about 600 to 630 ps for the others), so the partitions' mean
+total latency fell by 47 ps while the top's registers stayed, and the worst
+hold is now at the spine's edge registers, which capture the partitions'
+miss requests (``edge_miss_addr[112]_reg``, -113.0 ps at SS), against
+T6's ``u_part0/rsp_ready`` (-55.1 ps).
