@@ -38,8 +38,9 @@ sign-off run (`signoff run signoff/glu_top.toml --record`, 2 h 28 min) passes
 the partitions against 1.8%), setup (-700.7 ps from the scan input ports),
 hold (-795.1 ps in shift from the core ports into the partitions), port
 register skew, slew and levels. The committed top flow (T7c) differs from
-T6's in the delay chains and the `test_mode` repair and has been run to
-global route only.
+T6's in the delay chains and the `test_mode` repair; it has been routed
+(one detailed iteration, 35,899 violations) and extracted, but not streamed
+or signed off.
 
 ## Targets and results
 
@@ -136,9 +137,10 @@ Open, each listed in `signoff/pending` with its figure:
   Its setup misses come from the `scan_in` ports and from `miss_valid` of
   the far partitions into leaf clock gate enables in the top logic region;
   hold misses in `shift` and `capture` come from the register port's clock
-  branch, which ran about 0.2 ns late after routing in T6 (its wire stages
-  now run inside the top logic region, T7c, not yet routed), and from the
-  core ports into the partitions.
+  branch, which ran about 0.1 ns after the top's other registers in T6
+  (12 ps before them at FF in T7c, whose wire stages run inside the top
+  logic region; T7c's worst hold, -125.0 ps at FF, is now at the spine's
+  edge registers), and from the core ports into the partitions.
 - Top IR drop: T6 reads 3.98% and 4.37% against the limit of 1.8%, the
   worst at the partitions (each taken at 57.14 mW, its R6 power; R7h's run
   reads 47.0 mW), while the top's own cells drop at most 7.2 mV (1.0%).
