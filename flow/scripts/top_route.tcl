@@ -141,10 +141,13 @@ check_placement
 # taken away again here.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# With overflow the router cannot clear its markers, and its first iteration
-# alone took about two hours at 4 threads and passed 20 GB (top run R1), so
-# it stops after that iteration (the limit counts from 0).
-set iterations [expr {$overflow > 0 ? 0 : $route_iterations}]
+# With a large overflow the router cannot clear its markers, and its first
+# iteration alone took about two hours at 4 threads and passed 20 GB (top run
+# R1), so above route_overflow_cap it stops after that iteration (the limit
+# counts from 0). A few hundred overflowing gcells leave most of the die
+# clean after the first iteration, and the later ones work on the markers
+# alone.
+set iterations [expr {$overflow > $route_overflow_cap ? 0 : $route_iterations}]
 set start [clock seconds]
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $iterations -verbose 1

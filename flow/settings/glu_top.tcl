@@ -213,5 +213,7 @@ set hold_buffer_percent 8
 # partition. The detailed router stays on M2 to M7.
 set route_global_layer M8
 
-# Detailed router iteration limit
-set route_iterations 10
+# Detailed router iteration limit (the limit counts from 0), and the global
+# route overflow above which the router stops after its first iteration
+set route_iterations   2
+set route_overflow_cap 500
