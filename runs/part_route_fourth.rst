@@ -289,3 +289,38 @@ check-shift-part CHECKS_DIR=build/checks_r8``) pass: SLVT 7.05%, hold
 buffers 3.22% of cell area, outline and pins, 24 chains of 279 to 280
 flops, and the shift of a 320-bit pattern through every chain from an
 unknown state. The layout is pictured in runs/glu_part_final_r8.png.
+
+6 Cause of the request queue's markers
+======================================
+
+The cells in the request queue's box were traced on R8's tree database with
+``scripts/pair_cones.tcl``, which follows the fan-in cones of the queue's 240
+lane-pair flops (bits 533 to 652 of each 653-bit entry) back to registers and
+ports. The cones hold 5,586 cells, and they fill the box, as the following
+table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Box (R8, tree stage)
+     - Lane-pair cones
+     - All cells
+   * - Request queue, x 120 to 160 um, y 40 to 80 um
+     - 3,470 cells, 428.8 um2
+     - 3,702 cells, 473.3 um2
+   * - South of it, x 80 to 160 um, y 0 to 40 um
+     - 802 cells, 107.6 um2
+     - 9,723 cells, 1,799.0 um2
+
+The box holds 69 of the queue's own flops. Its cells are the 120 comparators
+of 26-bit line addresses that the queue computes on the way in, one for each
+pair of the 16 lanes, and their input buffers. Each lane's line address
+reaches 15 comparators, so 416 address bits fan out all to all inside 40 um,
+while the cells cover only 30% of the box. The markers follow this wiring
+rather than the cell density, which is why a lower density there (section 1)
+moved the demand south rather than removing it. Any further change to
+placement density alone is expected to do the same. What is left is a
+change of structure, such as placing the comparator array as a regular grid
+by lane pair or computing the pairs over a wider area; neither was tried
+in this run.
