@@ -321,6 +321,16 @@ while the cells cover only 30% of the box. The markers follow this wiring
 rather than the cell density, which is why a lower density there (section 1)
 moved the demand south rather than removing it. Any further change to
 placement density alone is expected to do the same. What is left is a
-change of structure, such as placing the comparator array as a regular grid
-by lane pair or computing the pairs over a wider area; neither was tried
-in this run.
+change of structure.
+
+One such change was tried at global route only, on a copy of R8's tree
+database and with the flow's reserves. The 3,958 cone cells that serve one or
+two lane pairs were moved by script into a triangular grid, comparator
+(i, j) in column j and row i (3.2 by 3.0 um a comparator, x 112 to 163 um,
+y 39 to 84 um), the 1,628 shared cells were left in place, and the block was
+legalized (largest move 29.9 um). Global route then overflowed by 18,590 and
+the wire demand rose from 742,527 to 881,057 tracks, where the unchanged
+database overflowed by none. A grid of that density, fed by the shared
+buffers at their old places, is worse than the placer's own arrangement.
+A looser grid that also moves the shared buffers, and a change of the
+comparison itself in the RTL, are the options left; neither was tried.
