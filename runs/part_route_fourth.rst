@@ -325,7 +325,7 @@ change of structure.
 
 One such change was tried at global route only, on a copy of R8's tree
 database and with the flow's reserves. The 3,958 cone cells that serve one or
-two lane pairs were moved by script into a triangular grid, comparator
+two lane pairs were moved by a scratch script (not kept) into a triangular grid, comparator
 (i, j) in column j and row i (3.2 by 3.0 um a comparator, x 112 to 163 um,
 y 39 to 84 um), the 1,628 shared cells were left in place, and the block was
 legalized (largest move 29.9 um). Global route then overflowed by 18,590 and
