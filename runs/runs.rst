@@ -32,14 +32,16 @@ step passed in about 31 minutes beside the top's detailed route; its
 placement at 8 threads gave the figures of C7. Run C10 is the same on a
 clean clone of commit 345efdd (partition run R8, the register file grid and
 the request queue blockage in its placement), where every step passed in
-1,336 s beside the partition's sign-off run. Runs P5 to B1 are recorded in the record of scan
+1,336 s beside the partition's sign-off run. Run C11 is the same on a clean
+clone of commit f02310e (the top route stage's iteration rule), where every
+step passed in about 22 minutes beside the top's detailed route. Runs P5 to B1 are recorded in the record of scan
 stitching and hold cells, runs R1 to R5 in the partition first route record,
 run R6 in the partition second route record, runs R7 to R7h in the
 partition third route record, run R8 in the partition fourth route record,
-and runs T1 to T8c, L1, L2 and G1 in the top level first pass record. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
+and runs T1 to T9, L1, L2 and G1 in the top level first pass record. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
-Only R6, R7h and R8 have finished detailed routing, with markers left. The DRC column
+Only R6, R7h, R8 and T9 have finished detailed routing, with markers left. The DRC column
 gives the detailed router's markers where it ran.
 
 .. list-table::
@@ -352,3 +354,12 @@ gives the detailed router's markers where it ran.
      - 3,738 after 3 iterations
      - 39,254
      - register file grid and request queue blockage, commit 94fb9cf; threshold-voltage eco stage (-171.7 ps before it), commit dc1837d; finish, GDS, views and sign-off run
+   * - T9
+     - top, routed and extracted
+     - -758.5
+     - not read
+     - -59.4
+     - 26
+     - 25,811 after 3 iterations
+     - 38,501
+     - R8 views, placement of T8c, three detailed iterations where global route overflows by at most 500, commit 342c6cc; finish, GDS and sign-off run

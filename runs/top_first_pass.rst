@@ -863,3 +863,137 @@ is a clock gate enable in the top logic region fed from ``u_part3``
 (T8d) crashed in detailed placement and was taken out. None of T8a to T8c
 was routed in detail. The top floorplan check (``make check-floorplan-top
 TOP_ODB=build/top_t8/6_cts.odb``) passes on T8c's tree database.
+
+7 Run T9 on the views of partition run R8
+=========================================
+
+T9 is the committed top flow (T8c's placement) from synthesis to GDS on the
+views, GDS and sign-off run of partition run R8, at 8 threads (``make
+top-layout THREADS=8``). One change came with it (commit 342c6cc): the route
+stage stopped after the first detailed iteration whenever global route
+overflowed at all, and now does so only above an overflow of 500
+(``route_overflow_cap``), so that a placement with a few overflowing gcells
+gets three iterations, like the partition.
+
+7.1 Placement, tree and route
+-----------------------------
+
+The stage figures are given in the following table (SS, ``func``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - T9
+     - T6 (R6 views)
+   * - Placement setup WNS
+     - -153.6 ps, 30,858 cells
+     - not comparable (T8c placement not in T6)
+   * - After the tree: setup, hold (SS / FF)
+     - -430.3 / -65.8 ps, -37.7 / -54.4 ps
+     - see section 6.3
+   * - Hold buffers after the tree
+     - 3,251, 5.00% of cell area
+     - 4.78%
+   * - Global route overflow
+     - 26 (M6 9, M2 5, M4 5, M5 4, M3 2, M7 1)
+     - 1,708
+   * - Setup WNS at global route
+     - -780.1 ps
+     - not read
+   * - Detailed route markers after each iteration
+     - 46,950, 28,104, 26,299 (25,811 in the report)
+     - 36,818 after one
+   * - Detailed route time, peak memory
+     - 2 h 44 min (three iterations), 26.2 GB
+     - 1 h 48 min (one iteration), 24 GB
+   * - Final setup, hold (SS)
+     - -758.5 ps, -59.4 ps
+     - -705.9 ps, -55.1 ps
+
+The partitions' clock pins lie 34.9 ps apart at SS and 24.5 ps at FF after
+routing (16.5 and 12.5 ps at the tree stage's estimate), and the top's own
+registers are clocked at 832.5 ps on average against the partitions' 841.8
+ps total latency at SS (538.3 against 544.2 ps at FF).
+
+Global route is nearly clean with the R8 views (T8c on R7h's views read
+158), yet detailed routing does not converge. The markers by area after the
+third iteration are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Area
+     - T6
+     - T9
+   * - Top logic region, x 0 to 50 um
+     - 25,433
+     - 22,247
+   * - of which y 100 to 150 um, where the central channel enters
+     - 13,732
+     - 15,100
+   * - South spine channel, y 0 to 25 um, x 50 um on
+     - 5,469
+     - 2,606
+   * - North spine channel, y 200 to 225 um, x 50 um on
+     - 3,432
+     - 793
+   * - Central channel, y 100 to 125 um, x 50 um on
+     - 2,133
+     - 131
+
+The markers are end-of-line keep-outs, shorts and spacing on M2 to M4.
+The channels are now nearly clean, and 86% of what is left lies in the top
+logic region, which holds 14,714 of the top's cells in a 50 um wide strip at
+42.9% utilization, and where every partition's miss, fill, scan and
+configuration nets end. The region needs more area or fewer cells (its
+3,251 hold buffers among them) before the next detailed route. The routed
+layout is pictured in runs/glu_top_route_t9.png.
+
+7.2 Sign-off and own checks
+---------------------------
+
+The sign-off run on T9 (``signoff run signoff/glu_top.toml --only`` every
+check but ``drc``, 8 jobs) was started beside a run of ``drc`` alone at
+3 jobs, since the deck takes most of a top run's time. Its results, with
+T6's for comparison, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Check
+     - T6 (R6 views)
+     - T9 (R8 views)
+   * - slack
+     - setup -700.7 ps SS ``func``; hold -62.9 ps ``func``, -795.1 ps
+       ``shift``, -249.6 ps ``capture``
+     - setup -783.4 ps SS ``func`` (805 endpoints) from ``scan_in[72]``
+       to ``u_part3/scan_in[0]``, output setup -462.5 ps to
+       ``scan_out[183]``; hold -58.0 ps FF ``func`` (2,163) and -771.5 ps
+       SS ``shift`` (3,201), both from the core ports into the partitions;
+       ``capture`` met at every corner
+   * - electrical
+     - 1,617 slew pins at SS, worst 2.17 ns
+     - 1,485 slew pins at SS, worst 1.166 ns at
+       ``u_reg_port.part_read_data[173]_reg/D``; 9 ``scan_in`` ports
+       without a port buffer
+   * - routing
+     - open
+     - open, 4 of 39 items passing
+   * - lvs
+     - 1,288 shorts
+     - 646 shorts
+   * - ir
+     - VDD 3.98%, VSS 4.37%
+     - VDD 3.29%, VSS 3.60% (each partition at R8's 47.09 mW), the same
+       solver limitation as before
+   * - crossings
+     - pass
+     - fail: the stitch by location now ends chain 204 on
+       ``u_reg_port.cross_req_reg``, which then reaches ``scan_out[204]``;
+       passes (9 of 9) in a run of ``--only crossings`` on the same files
+       once that register joins the entry for register port flops at chain
+       ends, ahead of the synchronizer entry

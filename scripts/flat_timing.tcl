@@ -57,7 +57,9 @@ read_verilog $::env(FLAT_PART_V)
 read_verilog $::env(FLAT_TOP_V)
 link_design glu_top
 
-set parts [get_cells -quiet u_part*]
+# Partition copies by their master, since the top's repeaters for partition
+# nets carry names that begin with u_part too.
+set parts [get_cells -quiet -filter "ref_name == glu_part" *]
 if {[llength $parts] != 8} { error "[llength $parts] partition instances, expected 8" }
 if {![llength [get_cells -quiet u_part0/*]]} { error "glu_part has no netlist, it stands as a black box" }
 
@@ -111,7 +113,7 @@ foreach line [split [read $channel] \n] {
     if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} continue
     if {$section eq "partial"} {
       dict incr missing partial
-    } elseif {[string match u_part*/* $pin]} {
+    } elseif {[regexp {^u_part[0-7]/} $pin]} {
       dict incr missing part
     } else {
       dict incr missing top
