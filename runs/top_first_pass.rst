@@ -946,10 +946,11 @@ third iteration are given in the following table.
 
 The markers are end-of-line keep-outs, shorts and spacing on M2 to M4.
 The channels are now nearly clean, and 86% of what is left lies in the top
-logic region, which holds 14,714 of the top's cells in a 50 um wide strip at
-42.9% utilization, and where every partition's miss, fill, scan and
-configuration nets end. The region needs more area or fewer cells (its
-3,251 hold buffers among them) before the next detailed route. The routed
+logic region, which held 14,714 of the top's cells in a 50 um wide strip at
+42.9% utilization after placement (before the tree stage added 3,251 hold
+buffers across the top), and where every partition's miss, fill, scan and
+configuration nets end. The region needs more area or fewer cells before
+the next detailed route; where the hold buffers went was not counted. The routed
 layout is pictured in runs/glu_top_route_t9.png.
 
 7.2 Sign-off and own checks
@@ -997,3 +998,92 @@ T6's for comparison, are given in the following table.
        passes (9 of 9) in a run of ``--only crossings`` on the same files
        once that register joins the entry for register port flops at chain
        ends, ahead of the synchronizer entry
+
+The checks that pass on T9 are lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, structure, placement, macros, grid, power (394.7
+mW in ``func``, each partition at R8's 47.09 mW), corners and parasitics.
+The timing audits behind clocks, sdc, constrained and exceptions, and with
+them levels and record, had not ended when this section was written, and
+neither had the separate ``drc`` run (section 7.4).
+
+The shift IR variant (``--only power,ir -D power_mode=shift``) reads VDD
+3.28% and VSS 3.60% at 387.1 mW, because the tool counts each partition at
+the power of its whole ``func`` run. Naming the partition's shift run
+(``glu_part-shift``, 9.5 mW, power and IR only) as the block's report was
+tried and taken back: the tool takes a hardened block's power only from a
+whole run, so it counted the partitions at their Liberty power alone (10.3
+mW for the whole top) and passed on an estimate that leaves out almost all
+of their current.
+
+The project's checks on T9's final files (``CHECKS_DIR=build/checks_t9``)
+give the following results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result on T9
+   * - ``check-cells-top``
+     - pass: SLVT 5.58% of 38,501 cells, hold buffers 5.00% of cell area
+   * - ``check-floorplan-top``
+     - pass: rows and orientations, channels 11.664 and 11.880 um, layers
+   * - ``check-chains``
+     - pass: 214 chains, 59,929 scan flops, 279 to 282 a chain, two
+       lockup latches at the two clock root changes
+   * - ``check-shift``
+     - pass: every chain shifted a 322-bit pattern intact from an unknown
+       state on the four phases (final netlists of T9 and R8)
+   * - ``check-ir-top``
+     - pass: the partitions alone, each at 47.09 mW with its straps fed in
+       5.4 um segments, read VDD 0.35% and VSS 0.32% (top cells left out);
+       run with the partition power of the T6 retry run (``--only
+       power,ir`` on T6's files), which counts each partition at the same
+       47.09 mW
+   * - ``check-flat``
+     - fails in every mode, as given in section 7.3
+
+7.3 Flat timing on T9
+---------------------
+
+``make check-flat`` on T9's netlist and parasitics with eight copies of
+R8's, every driver annotated, gives the following figures (ps, violating
+endpoints in parentheses). The script now finds the partition copies by
+their master, since the top's repeaters for partition nets have names that
+begin with ``u_part``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 26 34
+
+   * - Run
+     - Setup WNS
+     - Hold WNS
+     - Worst across the boundary
+   * - SS ``func``
+     - -938.2 (3,013)
+     - -55.7 (349)
+     - setup ``u_spine_port2.rst_n_reg`` to ``u_part2/reset_n_reg``,
+       hold ``core5_rsp_ready`` into ``u_part5``
+   * - FF ``func``
+     - -567.6 (116)
+     - -64.2 (3,650)
+     - setup ``scan_in[72]`` into ``u_part3``, hold
+       ``u_part4/miss_addr[5]_reg`` to ``edge_miss_addr[109]_reg``
+   * - SS ``shift``
+     - +983.8
+     - -116.9 (221), -44.5 across
+     - hold ``core0_rsp_ready`` into ``u_part0``
+   * - FF ``shift``
+     - +1,177.7
+     - -114.8 (2,962), -65.0 across
+     - hold ``u_part4/miss_addr[5]_reg`` to ``edge_miss_addr[109]_reg``
+   * - SS ``capture``
+     - -62.8 (1)
+     - -144.7 (764), -72.3 across
+     - setup ``scan_in[72]`` into ``u_part3``, hold ``core0_rsp_ready``
+       into ``u_part0``
+   * - FF ``capture``
+     - see below
+     - see below
+     - see below

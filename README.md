@@ -11,7 +11,7 @@ functional, scan shift and scan capture modes.
 
 ![Partition final layout, run R8, commit dc1837d: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r8.png)
 
-![Top after one detailed route iteration, run T6, commit e9ff7a2, partition GDS of run R6: M7 grey](runs/glu_top_route_t6.png)
+![Top after three detailed route iterations, run T9, commit 342c6cc, partition GDS of run R8: M7 grey](runs/glu_top_route_t9.png)
 
 The design is **not signed off**. The RTL and both testbenches are complete at
 full size, and the RTL is frozen, with one later change for a review finding
@@ -27,21 +27,27 @@ tag macros, with the DRC and LVS shorts that follow from them; setup at SS
 (-68.1 ps from a request address port into the request queue, after the eco
 stage's threshold-voltage swaps took it from -171.7 ps) and hold at FF
 (-18.2 ps), since the eco stage does not reroute; and 113 pins over the slew
-limit.
+limit. The request queue's box holds the 120 line-address comparators that
+the queue computes between every pair of lanes (3,470 of its 3,702 cells),
+so its markers follow all-to-all wiring rather than cell density.
 
-The top is laid out on the R6 partition's views and GDS (run T6): its
-global route overflows by 1,708 at the central channel's entrance beside the
-top logic region, so its route stage stops after the first detailed
-iteration (99 minutes at 5 threads, 24 GB, 36,818 violations). Its recorded
-sign-off run (`signoff run signoff/glu_top.toml --record`, 2 h 28 min) passes
-21 checks and leaves open routing, DRC, LVS, IR drop (3.98% and 4.37% at
-the partitions against 1.8%), setup (-700.7 ps from the scan input ports),
-hold (-795.1 ps in shift from the core ports into the partitions), port
-register skew, slew and levels. The committed top flow differs from
-T6's in the delay chains and the `test_mode` repair (T7c, routed and
-extracted but not streamed) and in its placement of the partitions' scan and
-configuration nets (T8c), which takes the global route overflow from 1,683
-to 158; T8c has been run to global route only.
+The top is laid out on the R8 partition's views and GDS (run T9) with
+`make top-layout`. Its global route overflows by 26, yet three detailed
+iterations leave 25,811 markers (2 h 44 min at 8 threads, 26.2 GB), 86% of
+them in the top logic region at the west end, where every partition's miss,
+fill, scan and configuration nets end. Its sign-off run (`signoff run
+signoff/glu_top.toml`, every check but `drc`, which ran on its own) passes
+function, coverage, mutants, equivalence, structure, placement, macros,
+grid, power, corners and parasitics, and meets timing in `capture` (its
+audits for clocks, constraints, exceptions and levels had not ended at this
+commit). It leaves open routing, LVS (646 shorts), IR drop (3.29% and 3.60% with each
+partition fed at its pins' centres, against 1.8%; 0.35% and 0.32% in the
+project's own check with the partitions' straps fed along their length),
+setup (-783.4 ps from the scan input ports in `func`), hold (-58.0 ps in
+`func` and -771.5 ps in `shift` from the core ports into the partitions)
+and slew (1,485 pins). Crossings failed in that run, because the stitch now
+ends a chain on the register port's request flop; with that flop added to
+the entry for chain-end registers it passes in a run of its own.
 
 ## Targets and results
 
@@ -70,7 +76,10 @@ and the request queue's placement blockage (commit 94fb9cf) and the
 threshold-voltage eco stage (commit dc1837d) to its GDS, views and recorded
 sign-off run (record runs/part_route_fourth.rst); T8a to T8c the top's
 placement changes on R7h's views to global route (commit 0fc5c66, record
-runs/top_first_pass.rst, section 6.9).
+runs/top_first_pass.rst, section 6.9); T9 the committed top flow on R8's
+views to its GDS and sign-off run (commit 342c6cc for the route stage,
+dcd9abb for the sign-off configuration; section 7 of that record); C11 the
+CI flow on a clean clone of commit f02310e.
 
 | Target (specification)                      | Limit                  | Measured                                   | Run, commit  |
 |---------------------------------------------|------------------------|--------------------------------------------|--------------|
@@ -86,17 +95,18 @@ runs/top_first_pass.rst, section 6.9).
 | Partition utilization and outline           | 54%, 2:1, long edge N  | 53.83% synthesized, 58.29% final, 185.76 x 92.88 um | R8, dc1837d |
 | Partition congestion                        | no overflow            | 0 on M2 to M6 at global route, M6 bands for the top | R8, 94fb9cf |
 | Partition detailed route                    | no violation           | 20,574, 4,648 and 3,738 markers after three iterations (127 min at 8 threads) | R8, 94fb9cf |
-| Top channels and congestion                 | at most 12 um, no overflow | 11.664 and 11.880 um, overflow 1,708 at global route (T6), 1,683 (T7c), 69 (T8b), 158 (T8c) | T1, T6 e9ff7a2, T7c 66f65cd, T8 0fc5c66 |
+| Top channels and congestion                 | at most 12 um, no overflow | 11.664 and 11.880 um, overflow 26 at global route (T9; 1,708 in T6) | T9, 342c6cc |
 | Scan chains                                 | at most 300, within 2% | partition 24 of 279 and 280 (final netlist), top 22 of 281 and 282 | R8, T1 |
-| Hold buffers                                | under 8% of cell area  | partition 3.22% final, top 4.78% after its tree with hold misses left | R8, T6 |
-| SLVT share                                  | at most 32% of cells   | partition 7.05% final, top 3.7% placed     | R8, T4       |
+| Top detailed route                          | no violation           | 46,950, 28,104 and 26,299 markers after three iterations (2 h 44 min at 8 threads) | T9, 342c6cc |
+| Hold buffers                                | under 8% of cell area  | partition 3.22% final, top 5.00% final with hold misses left | R8, T9 |
+| SLVT share                                  | at most 32% of cells   | partition 7.05% final, top 5.58% final     | R8, T9       |
 | Partition cells (planned 24,000)            | ceiling 48,000         | 33,186 synthesized, 39,254 final          | R8, dc1837d  |
-| Top's own cells (planned 14,000)            | ceiling 28,000         | 17,446 synthesized, 30,831 placed, 38,396 routed | T6, e9ff7a2  |
-| Top setup and hold, routed, extracted       | met at SS and FF       | setup -700.7 ps SS `func` (2,023 endpoints); hold -62.9 ps `func`, -795.1 ps `shift`, -249.6 ps `capture` (sign-off, SS) | T6, e9ff7a2 |
+| Top's own cells (planned 14,000)            | ceiling 28,000         | 17,446 synthesized, 30,858 placed, 38,501 routed | T9, 342c6cc  |
+| Top setup and hold, routed, extracted       | met at SS and FF       | setup -783.4 ps SS `func` (805 endpoints); hold -58.0 ps FF `func`, -771.5 ps SS `shift`; `capture` met (sign-off) | T9, dcd9abb |
 | Mutants caught, partition                   | 85% and 70%            | 96.7% and 90%                              | R7h, 69fd947 (R8: mutants pass) |
 | Mutants caught, top                         | 85% and 70%            | 100% and 95%                               | T6 record, a0b37c2 |
-| Flat timing across the hierarchy            | met at SS and FF       | `func` setup -860.0 ps SS, -496.7 ps FF, hold -106.9 / -96.6 ps; `shift` setup met, hold -220.7 / -211.2 ps; `capture` setup -83.4 ps SS, met FF, hold -259.9 / -211.2 ps | T6 with R6, 77bd96e |
-| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition `func` 0.35% (2.39% in R7h), shift variant 0.32%; top VDD 3.98%, VSS 4.37% with each partition fed at its pins' centres, 0.43% and 0.39% from the partitions with their straps fed along their length (own check) | R8 dc1837d, T6 e9ff7a2 |
+| Flat timing across the hierarchy            | met at SS and FF       | `func` setup -938.2 ps SS, -567.6 ps FF, hold -55.7 / -64.2 ps; `shift` setup met, hold -116.9 / -114.8 ps; `capture` setup -62.8 ps SS, hold -144.7 ps SS | T9 with R8, dcd9abb |
+| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition `func` 0.35% (2.39% in R7h), shift variant 0.32%; top VDD 3.29%, VSS 3.60% with each partition fed at its pins' centres (shift variant 3.28% and 3.60%), 0.35% and 0.32% from the partitions with their straps fed along their length (own check) | R8 dc1837d, T9 dcd9abb |
 
 ## Status
 
@@ -110,9 +120,8 @@ port buffers, clock tree with the SRAM tap and M6 bands for the top; the
 partition's route, threshold-voltage eco stage, finish, GDS and views, and
 its recorded sign-off run in all three modes (run R8) with the items named
 above passing, its IR drop and its shift IR variant under the limit; the top's fenced logic region, leaf clock gates
-and global route to M8; the top's route, finish and GDS (runs T5 and T6)
-and its recorded sign-off run in all three modes on T6; flat timing in all
-three modes; the project's own checks (`flow/checks.mk`), each seen to fail
+and global route to M8; the top's route, finish and GDS on R8's views (run
+T9) and its sign-off run in all three modes; flat timing in all three modes; the project's own checks (`flow/checks.mk`), each seen to fail
 on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
@@ -121,8 +130,11 @@ Open, each listed in `signoff/pending` with its figure:
   4,341 in R7h). A partial blockage over the request queue during global
   placement took the markers in its 40 x 40 um from 2,563 to 1,488, but
   those south of it rose from 810 to 1,122. Global route at the platform's
-  reserve sees no overflow there. DRC and LVS shorts follow from these
-  markers.
+  reserve sees no overflow there. The box holds the fan-in cones of the
+  queue's 120 lane-pair comparators, whose 416 address bits fan out all to
+  all; a regular grid of them, placed by script, overflowed global route by
+  18,590, so the comparison itself is the next thing to change. DRC and LVS
+  shorts follow from these markers.
 - Partition timing after routing: the eco stage swaps threshold-voltage
   flavours, which changes no wire (R7h's database: -67.0 to +0.7 ps). On R8
   it took setup from -171.7 to -68.1 ps at SS, where a BUFx2 of the request
@@ -135,35 +147,37 @@ Open, each listed in `signoff/pending` with its figure:
   um and lost 169 ps there, which R7h did not.
 - Partition slew: 113 pins over the limit at SS (R8, 34 in R7h), worst
   0.918 ns at a scan input.
-- Top: overflow 1,708 (T6) and 1,683 (T7c) at the central channel's
-  entrance beside the top logic region, where the chains and configuration
-  nets of six partitions enter it, so its route stage stops after one
-  detailed iteration (36,818 violations in T6). Holding the fill broadcast
-  registers at the region's ends made the overflow five times worse (T7b).
-  The placer's own buffers had filled that entrance; with none kept, and a
-  repeater for each partition scan and configuration net in every column
-  channel on the M6 bands, the overflow fell to 69 (T8b) and 158 (T8c, the
-  committed flow, with a keep-out at the region's north-east corner), at
-  global route only. Its setup misses come from the `scan_in` ports and from `miss_valid` of
-  the far partitions into leaf clock gate enables in the top logic region;
-  hold misses in `shift` and `capture` come from the register port's clock
-  branch, which ran about 0.1 ns after the top's other registers in T6
-  (12 ps before them at FF in T7c, whose wire stages run inside the top
-  logic region; T7c's worst hold, -125.0 ps at FF, is now at the spine's
-  edge registers), and from the core ports into the partitions.
-- Top IR drop: sign-off reads 3.98% and 4.37% on T6 against the limit of
-  1.8%, the worst at the partitions (each taken at 57.14 mW, its R6 power).
-  This item is a `tool:` row. The solver that sign-off runs ties a
-  partition's supply pin shapes together and feeds each one only at its
+- Top detailed route: with the placement of T8c (no placer buffers kept,
+  repeaters for partition scan and configuration nets on the M6 bands, a
+  keep-out at the top logic region's north-east corner), global route on
+  R8's views overflows by 26 (1,708 in T6), yet three detailed iterations
+  leave 25,811 markers, 22,247 of them in the 50 um wide top logic region
+  (14,714 cells and 42.9% at placement, before the tree and its 3,251 hold
+  buffers), most where the central channel enters it. The region needs more area or fewer cells. DRC
+  and LVS shorts (646) follow from these markers.
+- Top timing: setup misses come from the `scan_in` ports into the far
+  partitions, which `func` times at the core clock, and from the far
+  partitions into leaf clock gate enables in the top logic region; hold
+  misses come from the core ports into the partitions (-58.0 ps in `func`,
+  -771.5 ps in `shift`, where the ports are timed against the shift phase)
+  and from the partitions into the spine's edge registers. `capture` now
+  meets timing. No repair runs after routing. Flat timing fails in every
+  mode, worst -938.2 ps at SS in `func` on the reset from the spine port
+  into partition 2.
+- Top IR drop: sign-off reads 3.29% and 3.60% on T9 against the limit of
+  1.8%, the worst at the partitions (each taken at R8's 47.09 mW, in the
+  shift variant too, since the tool takes a block's power from its whole
+  run only). This item is a `tool:` row. The solver that sign-off runs ties
+  a partition's supply pin shapes together and feeds each one only at its
   centre, and the partition's M6 straps span its width, so each partition's
   whole current enters the top along one vertical line. The project's own
-  check `make check-ir-top` (scripts/ir_spread.py) stands in: on T6's
+  check `make check-ir-top` (scripts/ir_spread.py) stands in: on T9's
   database, with each strap fed in 5.4 um segments, the partitions alone
-  read 0.43% and 0.39% (3.76% and 4.16% unsegmented, close to sign-off's
-  figures). The top's own cells read up to 1.0% (VDD) and 1.55% (VSS) in
-  sign-off's run, which the own check leaves out.
-- The top's last layout (T6) is on R6's views. T8a to T8c read R7h's views
-  to global route; R8's views have not been taken up by a top run.
+  read 0.35% and 0.32%. The top's own cells, which read up to 1.0% (VDD) and
+  1.55% (VSS) in sign-off's run on T6, are left out of the own check.
+- Top slew: 1,485 pins over the limit at SS (T9), worst 1.166 ns in the
+  register port's read data; 9 `scan_in` ports without a port buffer.
+- Levels: the top's sign-off run reads the partition run R8, which is OPEN.
 - Three partition mutants and one top mutant survive within the bars (the
   pseudo-LRU update of another set at victim choice, a forced BIST read
   enable, the reset of the response queue's metadata, and the spine's fill
