@@ -975,7 +975,9 @@ T6's for comparison, are given in the following table.
        to ``u_part3/scan_in[0]``, output setup -462.5 ps to
        ``scan_out[183]``; hold -58.0 ps FF ``func`` (2,163) and -771.5 ps
        SS ``shift`` (3,201), both from the core ports into the partitions;
-       ``capture`` met at every corner
+       ``capture`` setup -23.0 ps SS (one endpoint, ``scan_in[72]``) and
+       hold -151.9 ps SS, -132.2 ps FF (``scan_in[203]`` into
+       ``u_reg_port.hold_wdata[11]_reg/SI``, 2,381 endpoints at FF)
    * - electrical
      - 1,617 slew pins at SS, worst 2.17 ns
      - 1,485 slew pins at SS, worst 1.166 ns at
@@ -999,12 +1001,19 @@ T6's for comparison, are given in the following table.
        once that register joins the entry for register port flops at chain
        ends, ahead of the synchronizer entry
 
-The checks that pass on T9 are lock, design, bench, coverage, mutants,
-gatesim, size, equiv, rtl, structure, placement, macros, grid, power (394.7
-mW in ``func``, each partition at R8's 47.09 mW), corners and parasitics.
-The timing audits behind clocks, sdc, constrained and exceptions, and with
-them levels and record, had not ended when this section was written, and
-neither had the separate ``drc`` run (section 7.4).
+The run ended SIGNOFF FAIL with 20 checks passing (its longest check, sdc,
+took 5,928 s):
+lock, design, bench, coverage, mutants (100% and 95%), gatesim, size, equiv,
+rtl, structure, placement, macros, grid, power (397.4 mW in ``func``, each
+partition at R8's 47.09 mW), corners, parasitics, sdc, constrained,
+exceptions and goals. It failed on crossings (above) and on record, whose
+rows in runs/signoff.csv are still T6's (setup -0.700 ns, power 475.1 mW),
+since T9's run was not made with ``--record``. The rest is open: routing
+(26,160 router markers, 6,612 shorts in the trace), lvs, ir, slack,
+electrical, clocks (port register skew 61.1 ps at SS against 55.6 ps, 4 of
+431 port registers, in the miss table's queues; clock slew 241 ps at TT at
+``u_spine_port7.fill_valid_reg``, 6 pins) and levels (the partition's run
+R8 is OPEN). The separate ``drc`` run is given in section 7.4.
 
 The shift IR variant (``--only power,ir -D power_mode=shift``) reads VDD
 3.28% and VSS 3.60% at 387.1 mW, because the tool counts each partition at
@@ -1084,6 +1093,12 @@ begin with ``u_part``.
      - setup ``scan_in[72]`` into ``u_part3``, hold ``core0_rsp_ready``
        into ``u_part0``
    * - FF ``capture``
-     - see below
-     - see below
-     - see below
+     - +215.3
+     - -129.4 (4,748), -67.4 across
+     - hold ``core0_req_valid`` into ``u_part0``
+
+The six runs took about 1 h 45 min in all, one after another at 2 threads.
+The worst hold paths across the boundary are the core ports into the
+partitions and the partitions' miss addresses into the spine's edge
+registers; the worst paths inside the top in the test modes were not
+traced in this pass.

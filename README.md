@@ -38,16 +38,19 @@ them in the top logic region at the west end, where every partition's miss,
 fill, scan and configuration nets end. Its sign-off run (`signoff run
 signoff/glu_top.toml`, every check but `drc`, which ran on its own) passes
 function, coverage, mutants, equivalence, structure, placement, macros,
-grid, power, corners and parasitics, and meets timing in `capture` (its
-audits for clocks, constraints, exceptions and levels had not ended at this
-commit). It leaves open routing, LVS (646 shorts), IR drop (3.29% and 3.60% with each
+grid, power, corners, parasitics, sdc, constrained, exceptions and goals, 20
+checks in all (SIGNOFF FAIL, on crossings and record). It leaves open routing, LVS (646 shorts), IR drop (3.29% and 3.60% with each
 partition fed at its pins' centres, against 1.8%; 0.35% and 0.32% in the
 project's own check with the partitions' straps fed along their length),
 setup (-783.4 ps from the scan input ports in `func`), hold (-58.0 ps in
-`func` and -771.5 ps in `shift` from the core ports into the partitions)
-and slew (1,485 pins). Crossings failed in that run, because the stitch now
-ends a chain on the register port's request flop; with that flop added to
-the entry for chain-end registers it passes in a run of its own.
+`func` and -771.5 ps in `shift` from the core ports into the partitions,
+-151.9 ps in `capture` from a scan input into the register port), port
+register skew (61.1 ps against 55.6 ps), clock and data slew, and levels.
+Crossings failed in that run, because the stitch now ends a chain on the
+register port's request flop; with that flop added to the entry for
+chain-end registers it passes in a run of its own. Record failed because
+runs/signoff.csv still holds T6's figures, since T9's run was not made
+with `--record`.
 
 ## Targets and results
 
@@ -102,7 +105,7 @@ CI flow on a clean clone of commit f02310e.
 | SLVT share                                  | at most 32% of cells   | partition 7.05% final, top 5.58% final     | R8, T9       |
 | Partition cells (planned 24,000)            | ceiling 48,000         | 33,186 synthesized, 39,254 final          | R8, dc1837d  |
 | Top's own cells (planned 14,000)            | ceiling 28,000         | 17,446 synthesized, 30,858 placed, 38,501 routed | T9, 342c6cc  |
-| Top setup and hold, routed, extracted       | met at SS and FF       | setup -783.4 ps SS `func` (805 endpoints); hold -58.0 ps FF `func`, -771.5 ps SS `shift`; `capture` met (sign-off) | T9, dcd9abb |
+| Top setup and hold, routed, extracted       | met at SS and FF       | setup -783.4 ps SS `func` (805 endpoints); hold -58.0 ps FF `func`, -771.5 ps SS `shift`; `capture` setup -23.0 ps SS, hold -151.9 ps SS (sign-off) | T9, dcd9abb |
 | Mutants caught, partition                   | 85% and 70%            | 96.7% and 90%                              | R7h, 69fd947 (R8: mutants pass) |
 | Mutants caught, top                         | 85% and 70%            | 100% and 95%                               | T6 record, a0b37c2 |
 | Flat timing across the hierarchy            | met at SS and FF       | `func` setup -938.2 ps SS, -567.6 ps FF, hold -55.7 / -64.2 ps; `shift` setup met, hold -116.9 / -114.8 ps; `capture` setup -62.8 ps SS, hold -144.7 ps SS | T9 with R8, dcd9abb |
@@ -160,8 +163,9 @@ Open, each listed in `signoff/pending` with its figure:
   partitions into leaf clock gate enables in the top logic region; hold
   misses come from the core ports into the partitions (-58.0 ps in `func`,
   -771.5 ps in `shift`, where the ports are timed against the shift phase)
-  and from the partitions into the spine's edge registers. `capture` now
-  meets timing. No repair runs after routing. Flat timing fails in every
+  and from the partitions into the spine's edge registers; in `capture`
+  from a scan input into the register port's held command registers
+  (-151.9 ps at SS). No repair runs after routing. Flat timing fails in every
   mode, worst -938.2 ps at SS in `func` on the reset from the spine port
   into partition 2.
 - Top IR drop: sign-off reads 3.29% and 3.60% on T9 against the limit of
