@@ -1102,3 +1102,16 @@ The worst hold paths across the boundary are the core ports into the
 partitions and the partitions' miss addresses into the spine's edge
 registers; the worst paths inside the top in the test modes were not
 traced in this pass.
+
+7.4 DRC on T9
+-------------
+
+``signoff run signoff/glu_top.toml --only drc`` at 3 jobs (7,948 s, beside
+the main run) drew 373 of the die's 1,863 windows and found 4,722 markers
+under 17 rules that stock blocks do not break (T6: 7,440 under 19 rules),
+besides 288,599 under the 19 rules that stock blocks break too. The largest
+counts are M4 horizontal spacing (1,066), M4 bends (978), M4 vertical
+spacing (774), M4 width (679) and M5 spacing (448), and the first places
+listed lie in the top logic region (x 10 to 40 um, y 105 to 145 um), where
+the router's markers are.
+

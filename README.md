@@ -39,7 +39,8 @@ fill, scan and configuration nets end. Its sign-off run (`signoff run
 signoff/glu_top.toml`, every check but `drc`, which ran on its own) passes
 function, coverage, mutants, equivalence, structure, placement, macros,
 grid, power, corners, parasitics, sdc, constrained, exceptions and goals, 20
-checks in all (SIGNOFF FAIL, on crossings and record). It leaves open routing, LVS (646 shorts), IR drop (3.29% and 3.60% with each
+checks in all (SIGNOFF FAIL, on crossings and record). It leaves open routing, DRC (4,722 markers in the deck's sample, from a
+separate `--only drc` run), LVS (646 shorts), IR drop (3.29% and 3.60% with each
 partition fed at its pins' centres, against 1.8%; 0.35% and 0.32% in the
 project's own check with the partitions' straps fed along their length),
 setup (-783.4 ps from the scan input ports in `func`), hold (-58.0 ps in
