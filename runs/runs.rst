@@ -34,7 +34,10 @@ clean clone of commit 345efdd (partition run R8, the register file grid and
 the request queue blockage in its placement), where every step passed in
 1,336 s beside the partition's sign-off run. Run C11 is the same on a clean
 clone of commit f02310e (the top route stage's iteration rule), where every
-step passed in about 22 minutes beside the top's detailed route. Runs P5 to B1 are recorded in the record of scan
+step passed in about 22 minutes beside the top's detailed route. Run C12 is
+the same on a clean clone of commit 199f3e2 (T9's sign-off configuration and
+the flat timing fix), where every step passed in about 18 minutes beside the
+top's DRC run. Runs P5 to B1 are recorded in the record of scan
 stitching and hold cells, runs R1 to R5 in the partition first route record,
 run R6 in the partition second route record, runs R7 to R7h in the
 partition third route record, run R8 in the partition fourth route record,
