@@ -23,3 +23,7 @@ set_clock_groups -asynchronous -group [get_clocks test_clk] -group [get_clocks {
 # repaired here. Their hold is, because shift mode, which the flow does not
 # time, needs it at the same chain ends.
 set_false_path -setup -from [get_ports scan_in*] -through [get_pins -quiet {*/SI u_part*/scan_in*}]
+
+# The same holds for scan_out, read only while shifting. Its setup at the
+# core clock is not repaired, and its hold stays, for the shift mode.
+set_false_path -setup -to [get_ports scan_out*]

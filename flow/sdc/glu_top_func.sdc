@@ -106,8 +106,8 @@ if {[llength $reg_chain_out]} {
   set_output_delay {*}$reg_outside -min 0    $reg_chain_out
 }
 
-# Sign-off alone reads the two exceptions below. The flow has a setup-only
-# copy of the first, so that the chain ends keep their hold repair.
+# Sign-off alone reads the two exceptions below. The flow has setup-only
+# copies of both, so that the chain ends keep their hold repair.
 if {![info exists ::glu_flow] || !$::glu_flow} {
   # scan_en is held low, so every scan flop takes its D input and no scan
   # input (SI, and the partitions' scan_in) is captured. The paths from
