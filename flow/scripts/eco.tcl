@@ -72,6 +72,17 @@ puts "eco cells placed: $moved"
 # globally and then in detail. Every other net is held while the detailed
 # router runs, so its iterations work on the changed nets' markers alone.
 set rerouted [changed_nets $block $snapshot]
+
+# The nets in the route stage's last markers are routed again with them, so
+# that a marker that the router's iterations left in place is cleared here.
+set rerouted_names [lmap net $rerouted { $net getName }]
+set marker_routed 0
+foreach net [marker_nets $block $reports/route_drc.rpt] {
+  if {[$net getName] in $rerouted_names} continue
+  lappend rerouted $net
+  incr marker_routed
+}
+puts "changed nets: [llength $rerouted], $marker_routed of them from the route's markers"
 unwire_nets $rerouted
 set_routing_layers -signal M2-[lindex $route_layers 1] -clock M4-[lindex $route_layers 1]
 set_global_routing_layer_adjustment M2-[lindex $route_layers 1] 0.25
@@ -96,7 +107,7 @@ set after [eco_timing_figures {SS FF} $test_controls]
 # -----------------------------------------------------------------------------
 
 set figures [list markers_before $markers markers_after [dict get $eco_route markers] \
-  eco_cells_placed $moved rerouted_nets [dict get $eco_route nets] \
+  eco_cells_placed $moved rerouted_nets [dict get $eco_route nets] marker_nets $marker_routed \
   other_nets_rewired [dict get $eco_route rewired] route_seconds [dict get $eco_route seconds] \
   cells_faster $swaps_faster cells_slower $swaps_slower slvt_cells [slvt_count]]
 write_eco_summary $reports/eco_summary.txt $figures {SS FF} $before $after [area_figures]

@@ -163,6 +163,31 @@ proc changed_nets {block snapshot} {
   return [dict values $changed]
 }
 
+# Signal nets named in the markers of a detailed route report
+proc marker_nets {block report} {
+  if {![file exists $report]} {
+    error "no detailed route report at $report"
+  }
+  set found [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![string match "srcs:*" [string trim $line]]} continue
+    foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+      if {$net eq "NULL"} {
+        error "marker net $name of $report is not in the database"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set found [$net getName] $net
+    }
+  }
+  close $channel
+  return [dict values $found]
+}
+
 # Legalizes the instances that are new or resized, with every other one
 # locked in its place, so that no unchanged cell moves.
 proc legalize_changed {block snapshot} {
