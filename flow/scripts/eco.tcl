@@ -90,10 +90,11 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/eco_cong
 connect_supplies
 check_supplies
 
-# The router's last iteration, counted from 0. Once few markers are left it
-# turns to its stubborn-tile flow, which on a copy of run R8 held 30 markers
-# for 40 minutes and grew to 32 GB, so the eco route stops after four.
-set eco_route [route_eco $block $snapshot $rerouted $reports/eco_drc.rpt 3]
+# The router's last iteration, counted from 0. On the routed database of run
+# R13 the eco route left 658, 79, 42 and 18 markers after its first four
+# iterations (7 minutes at 12 threads), and the route stage's own last
+# markers went only in its eighth, so the eco route may take as many.
+set eco_route [route_eco $block $snapshot $rerouted $reports/eco_drc.rpt 7]
 check_antennas -report_file $reports/eco_antenna.rpt
 
 # The routed database goes on before the second extraction.

@@ -298,12 +298,39 @@ proc unwire_nets {nets} {
   }
 }
 
+# Pin access patterns are cleared on every instance, so that the router
+# computes them afresh for the old cells and the new. The route stage leaves a
+# pattern on each instance and the eco's new cells have none, and with both
+# kinds the router ended in a fault as it wrote the access points back
+# (signal 11 in updateDbAccessPoints, DRT-0300, or heap corruption).
+proc clear_pin_access {block} {
+  set patterns -1
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set patterns [expr {max($patterns, [$inst getPinAccessIdx])}]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index <= $patterns} {incr index} { $mpin clearPinAccess $index }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  puts "pin access patterns cleared: [expr {$patterns + 1}] on [dict size $masters] masters"
+}
+
 # Detailed route of the changed nets with every other net held, up to the
 # last iteration given (counted from 0). Returns the markers left.
 proc route_changed {block rerouted report iterations} {
   set report [file normalize $report]
   file delete $report
   set held [hold_nets $block $rerouted]
+  clear_pin_access $block
   detailed_route -output_drc $report -drc_report_iter_step 1 \
     -droute_end_iter $iterations -verbose 1
   release_nets $held

@@ -139,30 +139,6 @@ foreach net [signal_nets $block] {
 }
 puts "nets left without wires by the route stage: [llength $unwired]"
 
-# Pin access patterns are cleared on every instance, so that the router
-# computes them afresh for the old cells and the new. The route stage leaves a
-# pattern on each instance and the eco's new cells have none, and with both
-# kinds the router ended in a fault as it wrote the access points back
-# (signal 11 in updateDbAccessPoints, DRT-0300, or heap corruption).
-set patterns -1
-set masters [dict create]
-foreach inst [$block getInsts] {
-  set patterns [expr {max($patterns, [$inst getPinAccessIdx])}]
-  dict set masters [[$inst getMaster] getName] [$inst getMaster]
-  $inst setPinAccessIdx -1
-}
-dict for {name master} $masters {
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      for {set index 0} {$index <= $patterns} {incr index} { $mpin clearPinAccess $index }
-    }
-  }
-}
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
-puts "pin access patterns cleared: [expr {$patterns + 1}] on [dict size $masters] masters"
-
 set top_layer [lindex $route_layers 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set eco_route [route_eco $block $snapshot $rerouted $reports/eco_drc.rpt $eco_route_iterations]
