@@ -69,8 +69,7 @@ puts "eco cells placed: $moved"
 # -----------------------------------------------------------------------------
 
 # Only the changed nets lose their wires and guides and are routed again,
-# globally and then in detail. Every other net is held while the detailed
-# router runs, so its iterations work on the changed nets' markers alone.
+# globally and then in detail. Every other net keeps its wires.
 set rerouted [changed_nets $block $snapshot]
 
 # The nets in the route stage's last markers are routed again with them, so

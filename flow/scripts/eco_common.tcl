@@ -212,59 +212,8 @@ proc legalize_changed {block snapshot} {
 }
 
 # -----------------------------------------------------------------------------
-# Held nets
+# Guides
 # -----------------------------------------------------------------------------
-
-# The detailed router reroutes every net that has guides, whatever its wires
-# (a first eco route on run R8 grew to 11 GB over the whole die). Each net
-# that the eco did not change is therefore held: it becomes a special net,
-# its wire copied into special wires, which the router reads as fixed shapes.
-# Its guides are kept aside meanwhile, since the router stops on the guides
-# of a net whose pins it does not route (DRT-0218).
-proc hold_nets {block rerouted} {
-  set skip [dict create]
-  foreach net $rerouted {
-    dict set skip [$net getName] 1
-  }
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set held {}
-  foreach net [signal_nets $block] {
-    if {[dict exists $skip [$net getName]] || [$net getWire] eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-            [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    set guides [take_guides $net]
-    $net setSpecial
-    lappend held [list $net $guides]
-  }
-  return $held
-}
-
-proc release_nets {held} {
-  foreach item $held {
-    lassign $item net guides
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    put_guides $net $guides
-  }
-}
 
 # A net's guides, removed from it and returned, and put back
 proc take_guides {net} {
@@ -324,16 +273,17 @@ proc clear_pin_access {block} {
   puts "pin access patterns cleared: [expr {$patterns + 1}] on [dict size $masters] masters"
 }
 
-# Detailed route of the changed nets with every other net held, up to the
-# last iteration given (counted from 0). Returns the markers left.
+# Detailed route of the changed nets, up to the last iteration given
+# (counted from 0). Returns the markers left. The router keeps the wires of
+# every other net and reroutes one only to clear a marker. Holding those
+# nets as special nets instead, to keep the router off them, lost all of
+# their wires once the router wrote its results back (run R13, 41,451 nets).
 proc route_changed {block rerouted report iterations} {
   set report [file normalize $report]
   file delete $report
-  set held [hold_nets $block $rerouted]
   clear_pin_access $block
   detailed_route -output_drc $report -drc_report_iter_step 1 \
     -droute_end_iter $iterations -verbose 1
-  release_nets $held
   return [count_markers $report]
 }
 

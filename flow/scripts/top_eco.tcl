@@ -113,8 +113,7 @@ check_supplies
 # -----------------------------------------------------------------------------
 
 # Only the changed nets lose their wires and guides and are routed again,
-# globally and then in detail. Every other net is held while the detailed
-# router runs, so its iterations work on the changed nets' markers alone.
+# globally and then in detail. Every other net keeps its wires.
 # Global routing sees M8 at no capacity, as in the route stage.
 set rerouted [changed_nets $block $snapshot]
 unwire_nets $rerouted
