@@ -248,10 +248,13 @@ proc unwire_nets {nets} {
 }
 
 # Pin access patterns are cleared on every instance, so that the router
-# computes them afresh for the old cells and the new. The route stage leaves a
-# pattern on each instance and the eco's new cells have none, and with both
-# kinds the router ended in a fault as it wrote the access points back
-# (signal 11 in updateDbAccessPoints, DRT-0300, or heap corruption).
+# computes them afresh for the old cells and the new. With nets held as
+# special nets and the route stage's patterns left on the old cells, the
+# router ended in a fault as it wrote the access points back (signal 11 in
+# updateDbAccessPoints, DRT-0300, or heap corruption). With the wires kept,
+# the new patterns no longer meet the old wires (run R13: 1,950 markers
+# after the first iteration, then DRT-1231), so the patterns are cleared only
+# where nets are held.
 proc clear_pin_access {block} {
   set patterns -1
   set masters [dict create]
@@ -278,12 +281,26 @@ proc clear_pin_access {block} {
 # every other net and reroutes one only to clear a marker. Holding those
 # nets as special nets instead, to keep the router off them, lost all of
 # their wires once the router wrote its results back (run R13, 41,451 nets).
+# The router can stop on a pin that it finds no access point for
+# (DRT-1231) on a net that it rips up. Every wire then goes, the guides
+# stay, and the whole die is routed again in detail, with the route stage's
+# iteration limit.
 proc route_changed {block rerouted report iterations} {
   set report [file normalize $report]
   file delete $report
-  clear_pin_access $block
-  detailed_route -output_drc $report -drc_report_iter_step 1 \
-    -droute_end_iter $iterations -verbose 1
+  if {[catch {detailed_route -output_drc $report -drc_report_iter_step 1 \
+      -droute_end_iter $iterations -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "incremental route stopped ($message), routing every net from its guides"
+    foreach net [signal_nets $block] {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    file delete $report
+    detailed_route -output_drc $report -drc_report_iter_step 1 \
+      -droute_end_iter [expr {max($iterations, $::route_iterations)}] -verbose 1
+  }
   return [count_markers $report]
 }
 

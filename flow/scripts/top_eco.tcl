@@ -137,6 +137,7 @@ foreach net [signal_nets $block] {
   $net setSpecial
 }
 puts "nets left without wires by the route stage: [llength $unwired]"
+if {[llength $unwired]} { clear_pin_access $block }
 
 set top_layer [lindex $route_layers 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
