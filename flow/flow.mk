@@ -155,8 +155,14 @@ build/%/stamps/eco: build/%/7_route.odb FORCE
 build/%/7_eco.odb: build/%/stamps/eco
 	$(call run_openroad,$*,eco)
 
-build/%/stamps/finish: build/%/7_eco.odb FORCE
-	$(call stamp,build/$*/7_eco.odb $($*_SDC) $($*_SETTINGS) $(FLOW_SCRIPTS)/finish.tcl $(COMMON_TCL) $(BACKEND_TCL))
+build/%/stamps/swap: build/%/7_eco.odb FORCE
+	$(call stamp,build/$*/7_eco.odb $($*_SDC) $($*_SETTINGS) $(FLOW_SCRIPTS)/swap.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(COMMON_TCL) $(BACKEND_TCL))
+
+build/%/7_swap.odb: build/%/stamps/swap
+	$(call run_openroad,$*,swap)
+
+build/%/stamps/finish: build/%/7_swap.odb FORCE
+	$(call stamp,build/$*/7_swap.odb $($*_SDC) $($*_SETTINGS) $(FLOW_SCRIPTS)/finish.tcl $(COMMON_TCL) $(BACKEND_TCL))
 
 build/%/final.odb: build/%/stamps/finish
 	$(call run_openroad,$*,finish)
@@ -202,7 +208,7 @@ build/%/reports/5_place.png: build/%/stamps/picture
 
 .PHONY: part-synth part-scan part-floorplan part-pdn part-place part-picture
 .PHONY: part-check part-banks8 flow-counts
-.PHONY: part-cts part-route part-eco part-finish part-gds part-views part-final
+.PHONY: part-cts part-route part-eco part-swap part-finish part-gds part-views part-final
 
 part-synth:     build/glu_part/1_synth.v
 part-scan:      build/glu_part/2_scan.odb
@@ -214,6 +220,7 @@ part-banks8:    build/glu_part_banks8/1_synth.v
 part-cts:       build/glu_part/6_cts.odb
 part-route:     build/glu_part/7_route.odb
 part-eco:       build/glu_part/7_eco.odb
+part-swap:      build/glu_part/7_swap.odb
 part-finish:    build/glu_part/final.odb
 part-gds:       build/glu_part/final.gds
 part-views:     build/glu_part/views/views.txt

@@ -6,7 +6,7 @@ source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
 
 load_corners {SS FF}
-read_db $build/7_eco.odb
+read_db $build/7_swap.odb
 set ::clock_tree_built 1
 read_constraints [list $sdc_flow]
 source $platform/setRC.tcl
