@@ -99,6 +99,17 @@ signoff-top-shift: top-layout
 	$(SIGNOFF) run -j $(THREADS) signoff/glu_top.toml --only power,ir \
 	  -D power_mode=shift -D power_run="$(SHIFT_TOP_RUN)" --out build/signoff/glu_top_shift
 
+# IR excerpts and drop maps of the partition's sign-off runs, into runs/ir
+.PHONY: ir-report-part
+PART_DIE := 185.22,92.61
+
+ir-report-part:
+	@mkdir -p runs/ir
+	for mode in func shift; do \
+	  $(PYTHON_EXE) scripts/ir_report.py --run build/signoff/glu_part-$$mode --name "$(RUN_NAME)" \
+	    --die $(PART_DIE) --excerpt runs/ir/glu_part_$$mode.txt --picture runs/ir/glu_part_$$mode.png || exit 1; \
+	done
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------

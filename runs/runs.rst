@@ -41,9 +41,9 @@ top's DRC run. Runs P5 to B1 are recorded in the record of scan
 stitching and hold cells, runs R1 to R5 in the partition first route record,
 run R6 in the partition second route record, runs R7 to R7h in the
 partition third route record, run R8 in the partition fourth route record, runs E9 to E10a in the
-comparator array record, run R9 in the partition fifth route record, runs R10a, E11, E12, R11, R12 and R12b in the partition sixth route record,
+comparator array record, run R9 in the partition fifth route record, runs R10a, E11, E12, R11, R12 and R12b in the partition sixth route record, run R13 in the partition seventh route record,
 runs T1 to T9, L1, L2 and G1 in the top level first pass record, runs FP1
-to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
+to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, and run TR1 in the record of the first detailed route of the centre-region top. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
 Only R6, R7h, R8 and T9 have finished detailed routing, with markers left. The DRC column
@@ -495,6 +495,26 @@ database; earlier runs' areas were not kept.
      - 41,934 after the tree
      - not read
      - commit 18fef9b (no reserve over the compares' box) from E12's tree; -25.5 ps SS after the repair at global route
+   * - R13
+     - partition, routed, extracted (sign-off)
+     - +2.1
+     - 0.0
+     - +12.3 SS, +7.3 FF (sign-off +7.3)
+     - 0
+     - 0 after the route stage's eight iterations; 564 router markers after the eco, sign-off routing, DRC and LVS pass
+     - 42,342
+     - 6,108.3
+     - commit 42568c6 from synthesis at 12 threads; recorded sign-off SIGNOFF OPEN, only port register skew open (74.6 ps SS against 55.6 ps)
+   * - TR1
+     - top, routed, on early partition views
+     - -114.4 extracted
+     - -3.44
+     - -20.8 SS, -71.6 FF
+     - 0
+     - 29,295, 9,906 and 7,905 after three iterations
+     - 36,770 after the tree
+     - not read
+     - commit 004d157 at 3 threads; eco stage stopped in its detailed route
    * - T9
      - top, routed and extracted
      - -758.5

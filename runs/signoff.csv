@@ -19,18 +19,18 @@ glu_part-func,bench_contiguous_warp_cycles,2
 glu_part-func,bench_cycles,4334
 glu_part-func,bench_hit_latency_cycles,9
 glu_part-func,bench_scattered_warp_cycles,16
-glu_part-func,cell_area_um2,5826.52
-glu_part-func,core_area_um2,16854.5
-glu_part-func,die_area_um2,17253.4
-glu_part-func,excepted_endpoints,0
-glu_part-func,exceptions,6
-glu_part-func,hold_slack_ns,-0.018201
+glu_part-func,cell_area_um2,6108.29
+glu_part-func,core_area_um2,16755.5
+glu_part-func,die_area_um2,17153.2
+glu_part-func,excepted_endpoints,96
+glu_part-func,exceptions,10
+glu_part-func,hold_slack_ns,0.00732
 glu_part-func,period_ns,1.111
-glu_part-func,power_mw,47.0917
-glu_part-func,setup_slack_ns,-0.068057
-glu_part-func,synth_cells,33186
-glu_part-func,timed_endpoints,44984
-glu_part-func,wire_length_um,444158
+glu_part-func,power_mw,46.8317
+glu_part-func,setup_slack_ns,0.00209
+glu_part-func,synth_cells,33685
+glu_part-func,timed_endpoints,43550
+glu_part-func,wire_length_um,413902
 glu_top,bench_cycles,3358
 glu_top,bench_hit_latency_cycles,9
 glu_top,bench_miss_issue_cycles,1

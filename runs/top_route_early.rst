@@ -229,9 +229,12 @@ instance afresh in about 10 s.
 The top's eco stage now clears the pin access patterns of every instance,
 the patterns held on each master's pins and the block's access points, after
 the global route of the changed nets and before their detailed route
-(commit e469ea5). It changes no shape. The partition's eco stage, which
-adds hold cells to a routed database in the same way, is unchanged and may
-meet the same fault.
+(commit e469ea5). It changes no shape. The partition's eco stage met the
+same fault on its routed database (partition seventh route record, run
+R13). There the clearing let the route write back, but the nets held as
+special nets lost their wires, so from commit 2b5a1af the eco route keeps
+every unchanged net's wires and the route stage's pin access, and the top
+clears pin access only while it holds unrouted nets.
 
 4.3 Eco stage on TR1
 --------------------
@@ -324,8 +327,10 @@ latencies, the top's target, the slack and every hold figure are estimates.
   traced.
 - Slew: 1,026 violations on the routed, extracted top, which the eco
   stage's repair_design is to take up, not yet seen.
-- The partition's eco stage adds cells to a routed database as the top's
-  does, without the pin access fix, and may stop in the same fault.
+- The eco route of TR1 ran with every net held and pin access cleared
+  (e469ea5), which on the partition's routed database lost the held nets'
+  wires (run R13). The stage's present route (2b5a1af) was not run on a
+  routed top.
 - The picture runs/glu_top_route_tr1.png is drawn by flow/scripts/gds_picture.py
   from a GDS streamed by flow/scripts/top_gds.py from the route stage's
   database (TR1, commit 004d157), since no final database exists. The

@@ -170,7 +170,8 @@ def main():
     scale = drop_map(arguments.picture, rails, die, arguments.width, arguments.zoom)
 
     checks = report["checks"]
-    lines = [f"IR excerpt of {report.get('name')} ({arguments.name}), verdict {report.get('verdict')}", ""]
+    lines = [f"IR excerpt of {report.get('name')} ({arguments.name}), verdict {report.get('verdict')}",
+             f"written by scripts/ir_report.py from {arguments.run}", ""]
     lines.append(f"power check: {checks['power'].get('status')}, ir check: {checks['ir'].get('status')}")
     for name in ("power", "ir"):
         for key, figure in sorted(checks[name].get("figures", {}).items()):

@@ -9,7 +9,7 @@ the packet-memory port, the 100 MHz register port and the test clocking. The
 design is implemented in ASAP7 at 900 MHz for the functional, scan shift and
 scan capture modes.
 
-![Partition final layout, run R8, commit dc1837d: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r8.png)
+![Partition final layout, run R13, commit 42568c6: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r13.png)
 
 ## Targets and results
 
@@ -25,47 +25,50 @@ which points to the record of each.
 | Coverage, lines and branches                | 90% each               | partition 100% and 100%, top 99.81% and 99.77% | R7h 69fd947, T6 a0b37c2 |
 | Mutants caught, partition and top           | 85% and 70%            | partition 96.7% and 90%, top 100% and 95%  | R7h 69fd947, T6 a0b37c2 |
 | Partition outline                           | 17,253.4 um2 within 1%, 2:1 | 185.22 x 92.61 um (-0.58%), 53.88% on the synthesized basis | R12, 7929817 |
-| Partition setup after the tree, SS `func`   | met at SS and FF       | -5.7 ps, TNS -0.015 ns; hold +12.8 ps SS, +5.6 ps FF | E12, 7929817 |
-| Partition congestion                        | no overflow            | 0 at the route stage's global route (R9's tree 209 after 50 extra iterations) | R12b, 18fef9b |
-| Partition setup and hold at global route    | met at SS and FF       | -25.5 ps SS after the repair there, hold -17.2 ps SS, -17.6 ps FF | R12b, 18fef9b |
-| Partition detailed route                    | no violation           | 11 markers after seven iterations (19,804, 3,691, 2,977, 93, 18, 11), still routing (R8: 3,738 after three) | R12b, 18fef9b |
-| Partition setup and hold, routed, extracted | met at SS and FF       | setup -68.1 ps SS, hold -18.2 ps FF (sign-off) | R8, dc1837d |
+| Partition congestion                        | no overflow            | 0 at the route stage's global route        | R13, 42568c6 |
+| Partition detailed route                    | no violation           | 0 after the route stage's eight iterations; sign-off routing, DRC (38 of 190 windows) and LVS pass after the eco, whose own route left 564 router markers on nets with the clock tree's spacing rule | R13, 42568c6 |
+| Partition setup and hold, routed, extracted | met at SS and FF       | setup +2.1 ps SS, hold +7.3 ps (sign-off, all modes) | R13, 42568c6 |
+| Partition port register skew                | at most 55.6 ps        | 74.6 ps SS, 60.3 ps TT, 52.7 ps FF (open)  | R13, 42568c6 |
+| Partition sign-off                          | SIGNOFF PASS           | SIGNOFF OPEN: 27 checks pass, clocks open (port register skew) | R13, 42568c6 |
 | Top channels and congestion                 | at most 12 um, no overflow | 11.664 um and 11.880 um; overflow 0 at global route (centre region, R8's views) | FP3, af54687 |
-| Top detailed route                          | no violation           | 26,299 markers after three iterations (west region) | T9, 342c6cc |
+| Top detailed route                          | no violation           | 7,905 markers after three iterations (centre region, early partition views; T9's west region 26,299) | TR1, 004d157 |
 | Top setup and hold, routed, extracted       | met at SS and FF       | `func` setup -580.2 ps SS, hold -58.0 ps FF; `shift` hold -129.8 ps SS; `capture` hold -95.8 ps FF (constraints of 8097e77 on T9) | T9, 8097e77 |
 | Scan chains                                 | at most 300, within 2% | partition 24 of 279 and 280, top 22 of 281 and 282 | R8, T1 |
-| Hold buffers                                | under 8% of cell area  | partition 3.48% after the tree, top 3.41% after the tree | E12, FP3 |
-| SLVT share                                  | at most 32% of cells   | partition 7.05%, top 5.58% (final)         | R8, T9       |
-| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.35% `func`, 0.11% `shift`; top 4.28% and 3.82% `func` (a `tool:` row); own check 0.98% and 1.30% | R8 dc1837d, T9 c1571e5 |
+| Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.10% after the tree | R13 42568c6, TR1 004d157 |
+| SLVT share                                  | at most 32% of cells   | partition 4.77% final (2,018 of 42,342 cells), top 5.58% (final) | R13 42568c6, T9 |
+| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.397% `func`, 0.090% `shift` (runs/ir/); top 4.28% and 3.82% `func` (a `tool:` row); own check 0.98% and 1.30% | R13 42568c6, T9 c1571e5 |
 | Flat timing across the hierarchy            | met at SS and FF       | `func` setup -938.2 ps SS (reset into partition 2) | T9 with R8, dcd9abb |
 
 ## Status
 
-The design is **not signed off**. Neither level has a recorded
-`signoff run` with SIGNOFF PASS; each open item stands in `signoff/pending`
-with its best figure and cause.
+The design is **not signed off**. The partition's recorded sign-off run
+(R13, commit 42568c6) ends SIGNOFF OPEN: 27 checks pass, among them
+routing, DRC, LVS, slack in all three modes, electrical and IR, and the
+port register skew of its clock check is open. The top has no sign-off run
+on final partition views. Each open item stands in `signoff/pending` with
+its best figure and cause.
 
 Done: the specification, interface and review documents; the protocol and
 reference models; the full RTL of both levels, frozen at commit 13ab9d1
 with the later changes of runs/rtl_after_freeze.rst; both testbenches with
 coverage and mutants; the constraints of both levels in three modes; scan
 stitching with lockup latches; the partition and top flows to GDS and
-timing views; the hand-off target (`make handoff`), not yet run on final
+timing views; the partition routed and extracted with setup, hold, slew
+and IR met (runs/part_route_seventh.rst, IR excerpts and drop maps in
+runs/ir/); the hand-off target (`make handoff`), not yet run on final
 databases; the project's own checks, each seen to fail on a bad input,
 among them the engine scan shift and memory BIST simulations, so far run
 on placed and unplaced netlists only (runs/test_netlist_sims.rst).
 
 Open:
 
-- Partition routing, DRC, LVS, slack and electrical: R8's detailed route
-  did not converge. With the compares off the request port, the north pins
-  kept clear of the banks (E12) and no reserve over the compares' box, run
-  R12b routes globally with no overflow and is in its detailed route
-  (runs/part_route_sixth.rst); its eco stage, views and sign-off run are
-  still to come.
-- Top routing, DRC, LVS, slack, clocks and electrical: the figures of T9
-  stand until the centre-region top (FP3) is built on the final partition
-  views, with its eco stage and equal-length column trunks.
+- Partition clocks: port register skew 74.6 ps at SS against 55.6 ps
+  (run R13). The partition's eco route stops on DRT-1231 and falls back to
+  a full route that leaves 564 router markers, which sign-off passes.
+- Top routing, DRC, LVS, slack, clocks and electrical: the centre-region
+  top on early partition views (TR1) routed to 7,905 markers after three
+  iterations, most of them in the top logic region around the miss table
+  and in the spine channels; the top has not been built on R13's views.
 - Top IR drop: a `tool:` row, with the own check `make check-ir-top`
   standing in; the partition's M6 drop between the top's M7 landings reads
   1.08% and 1.09% against 0.6% (`make check-ir-landings`).
@@ -83,7 +86,7 @@ project's own checks, `signoff run --only lock,design,bench` and `--only
 mutants` at both levels, the partition flow through placement with its
 floorplan check, and `signoff run --early` at both levels.
 
-`make part-final` builds the partition to its GDS and views, `make
+`make part-final` builds the partition to its GDS and views (the stages synthesis, scan, floorplan, pdn, place, cts, route, eco, swap and finish), `make
 top-layout` the top on those views, `make handoff` the hand-off views with
 their manifest, and `make signoff` both levels, their sign-off runs and
 the project's own checks. Build outputs go to `build/`.
