@@ -233,14 +233,14 @@ wire).
 ==================
 
 - Port register skew, 74.6 ps at SS and 60.3 ps at TT against 55.6 ps,
-  is the only item that sign-off leaves open. The worst register's clock
-  path, read with the flow's constraints on the final database at SS,
-  passes four buffers to a leaf, then an ICGx1_ASAP7_75t_R (84.1 ps, 100.8
-  ps slew into a single buffer) and three more buffers under the gate,
-  366 ps from the port. The gated branches are deeper than the free ones
-  by the gate and three levels. A stronger or lower-threshold gate, gates
-  nearer the root, or balancing of the port registers' leaves were not
-  tried.
+  is the only item that sign-off leaves open. Read with the flow's
+  constraints on the final database at SS, the worst register's clock
+  passes four buffers, an ICGx1_ASAP7_75t_R driving 6.3 fF at 100.8 ps slew
+  (84.1 ps) and three buffers under the gate, 366 ps from the port.
+  ``u_miss_queue.wait_lanes[14][1]_reg`` passes six buffers, its gate
+  driving 1.9 fF (29.1 ps) and two buffers, 318 ps. A stronger gate, a gate
+  beside its first buffer, or balancing of the port registers' leaves were
+  not tried.
 - The eco route does not yet end clean. Its incremental route stopped on
   DRT-1231 in both forms tried, and its fallback left 564 router markers
   (mostly clock nets with the double-spacing rule beside the rails on M1
