@@ -111,3 +111,21 @@ the top were removed from ``build_h2`` after the trial, and the scratch views
 left there are not views of the design. The partition's full run of the
 current RTL had not reached its detailed route when the trial ended, so its
 final layout was not handed off.
+
+4 Partition of run R13
+======================
+
+``make handoff-part`` ran on the final database of run R13 (partition
+seventh route record) in a checkout of commit 42568c6 whose renewed
+runs/signoff.csv and IR excerpts were not yet committed, so the manifest
+marks the checkout as modified. The self-test passed its 11 cases, the
+constraints of the three modes were written at SS, TT and FF, and the target
+ended::
+
+   PASS handoff: 19 views of glu_part at 42568c6070b1 (modified(2)), build/handoff/manifest.txt
+
+The manifest lists the GDS (77,587,186 bytes), the LEF abstract, the
+Liberty models at SS, TT and FF, the netlist, the parasitics at three
+corners, the timing models' constraints and the nine constraint files of the
+modes and corners, each with its checksum. The top's part of the target was not
+run, because no top was built on R13's views.
