@@ -55,8 +55,8 @@ coverage and mutants; the constraints of both levels in three modes; scan
 stitching with lockup latches; the partition and top flows to GDS and
 timing views; the partition routed and extracted with setup, hold, slew
 and IR met (runs/part_route_seventh.rst, IR excerpts and drop maps in
-runs/ir/); the hand-off target (`make handoff`), not yet run on final
-databases; the project's own checks, each seen to fail on a bad input,
+runs/ir/); the hand-off target (`make handoff`), run on the partition's final
+database alone (runs/handoff_trial.rst); the project's own checks, each seen to fail on a bad input,
 among them the engine scan shift and memory BIST simulations, so far run
 on placed and unplaced netlists only (runs/test_netlist_sims.rst).
 
