@@ -156,7 +156,7 @@ build/%/7_eco.odb: build/%/stamps/eco
 	$(call run_openroad,$*,eco)
 
 build/%/stamps/swap: build/%/7_eco.odb FORCE
-	$(call stamp,build/$*/7_eco.odb $($*_SDC) $($*_SETTINGS) $(FLOW_SCRIPTS)/swap.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(COMMON_TCL) $(BACKEND_TCL))
+	$(call stamp,build/$*/7_eco.odb $($*_SDC) $($*_SETTINGS) $(FLOW_SCRIPTS)/swap.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(COMMON_TCL) $(BACKEND_TCL))
 
 build/%/7_swap.odb: build/%/stamps/swap
 	$(call run_openroad,$*,swap)
