@@ -282,25 +282,55 @@ proc clear_pin_access {block} {
 # nets as special nets instead, to keep the router off them, lost all of
 # their wires once the router wrote its results back (run R13, 41,451 nets).
 # The router can stop on a pin that it finds no access point for
-# (DRT-1231) on a net that it rips up. Every wire then goes, the guides
-# stay, and the whole die is routed again in detail, with the route stage's
-# iteration limit.
+# (DRT-1231), on a net that it did not change (run R13: the scan enable of
+# u_lane_state.mask[9][0]_reg). The nets of the pins that it names lose
+# their wires too, their guides stay, and the incremental route is run
+# again, up to access_tries times. Only then does every wire go, and the
+# whole die is routed again in detail from its guides, with the route
+# stage's iteration limit.
+set access_tries 4
+
 proc route_changed {block rerouted report iterations} {
   set report [file normalize $report]
-  file delete $report
-  if {[catch {detailed_route -output_drc $report -drc_report_iter_step 1 \
-      -droute_end_iter $iterations -verbose 1} message]} {
+  for {set try 1} {$try <= $::access_tries} {incr try} {
+    file delete $report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -drc_report_iter_step 1 \
+                         -droute_end_iter $iterations -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return [count_markers $report]
+    }
     if {![string match *DRT-1231* $message]} {
       error $message
     }
-    puts "incremental route stopped ($message), routing every net from its guides"
-    foreach net [signal_nets $block] {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "incremental route stopped on DRT-1231, and its log names no pin"
+    }
+    set nets {}
+    foreach {line pin} $pins {
+      # The router names the pin as the database does, brackets escaped.
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+      if {$iterm eq "NULL"} {
+        error "DRT-1231 names pin $pin, which is not in the database"
+      }
+      if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    foreach net $nets {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    file delete $report
-    detailed_route -output_drc $report -drc_report_iter_step 1 \
-      -droute_end_iter [expr {max($iterations, $::route_iterations)}] -verbose 1
+    puts "incremental route try $try stopped on DRT-1231 at [llength $nets] pins ([lindex $pins 1]), their nets unwired"
   }
+  puts "incremental route stopped on DRT-1231 in $::access_tries tries, routing every net from its guides"
+  foreach net [signal_nets $block] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  file delete $report
+  detailed_route -output_drc $report -drc_report_iter_step 1 \
+    -droute_end_iter [expr {max($iterations, $::route_iterations)}] -verbose 1
   return [count_markers $report]
 }
 

@@ -19,6 +19,7 @@ set block [ord::get_db_block]
 # its tracks (see the settings).
 set top_layer [lindex $route_layers 1]
 set_routing_layers -signal M2-$route_global_layer -clock M4-$route_global_layer
+set_global_routing_layer_adjustment M2-M4 $route_layer_adjustment
 set_global_routing_layer_adjustment $route_global_layer 1.0
 
 # -----------------------------------------------------------------------------
@@ -67,8 +68,11 @@ set grt_wns_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 # Setup is repaired on the global routes' parasitics with scan_en held low, as
 # in the earlier stages, and the changed nets are routed again. With overflow
 # the repair is skipped: in run T6a repair_design alone ran for over 40
-# minutes, each repeater rerouting its nets through the crowded edge.
-if {$overflow == 0} {
+# minutes, each repeater rerouting its nets through the crowded edge. A few
+# overflowing gcells are allowed (route_repair_overflow): with the reserve
+# on M2 to M4, the partial gcells on the die's east edge kept no M4 track
+# for the scan_in ports there and overflowed by 5 on run TR1's tree.
+if {$overflow <= $route_repair_overflow} {
   set start [clock seconds]
   global_route -start_incremental
   set_dont_use $dont_use_cells

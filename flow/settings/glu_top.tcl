@@ -261,9 +261,28 @@ set hold_buffer_percent 8
 # partition. The detailed router stays on M2 to M7.
 set route_global_layer M8
 
+# Global-routing reserve (share of tracks withheld) on M2 to M4. Run TR1 gave
+# the signal layers none: its global route read no overflow, and the detailed
+# router left 7,905 markers after three iterations, 6,251 in the top logic
+# region, most on M2 to M4, and 5,489 of them in the miss table's band, whose
+# 10 by 20 um bins at the markers held 43 to 49% cell area on TR1's tree
+# database. The partition routes with 0.25 on every signal layer. On TR1's
+# tree, 0.25 on M2 to M7 left an overflow of 244 (118 on M6 and 81 on M7,
+# along the channels and the east edge), and 0.25 on M2 to M4 alone left 5, on
+# the east edge's partial gcells. A region adjustment over the band is not
+# used: with 0.45 on M2 to M4 over it, the global router reported those
+# layers' derated resources at 7.4, 6.2 and 7.8 times the original (a
+# reduction of -639%, -518% and -680%) and went into its extra iterations.
+set route_layer_adjustment 0.25
+
+# Global route overflow up to which the repair at global route still runs
+set route_repair_overflow 20
+
 # Detailed router iteration limit (the limit counts from 0), and the global
-# route overflow above which the router stops after its first iteration
-set route_iterations   2
+# route overflow above which the router stops after its first iteration.
+# TR1 stopped at the limit of 2 with the markers still falling (29,295,
+# 9,906, 7,905); the partition converged at its eighth iteration.
+set route_iterations   7
 set route_overflow_cap 500
 
 # -----------------------------------------------------------------------------
