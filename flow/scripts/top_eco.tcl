@@ -114,10 +114,12 @@ check_supplies
 
 # Only the changed nets lose their wires and guides and are routed again,
 # globally and then in detail. Every other net keeps its wires.
-# Global routing sees M8 at no capacity, as in the route stage.
+# Global routing sees M8 at no capacity and keeps the reserve on M2 to M4,
+# as in the route stage.
 set rerouted [changed_nets $block $snapshot]
 unwire_nets $rerouted
 set_routing_layers -signal M2-$route_global_layer -clock M4-$route_global_layer
+set_global_routing_layer_adjustment M2-M4 $route_layer_adjustment
 set_global_routing_layer_adjustment $route_global_layer 1.0
 global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $reports/eco_congestion.rpt
