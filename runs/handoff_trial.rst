@@ -129,3 +129,19 @@ Liberty models at SS, TT and FF, the netlist, the parasitics at three
 corners, the timing models' constraints and the nine constraint files of the
 modes and corners, each with its checksum. The top's part of the target was not
 run, because no top was built on R13's views.
+
+5 Partition of run R13b
+=======================
+
+``make handoff-part`` ran again on the final database of run R13b, whose
+swap stage balances the port register clocks (partition seventh route
+record, section 4), in a checkout of commit d68a582. Its first pass marked
+the checkout modified by the renewed records, which were then set back, and
+the collection step (``make handoff-part-views``) ran again and ended::
+
+   PASS handoff: 19 views of glu_part at d68a5826933e (clean), build/handoff/manifest.txt
+
+The GDS is now 77,628,514 bytes. The TT parasitics are the SS file, since
+one set of RC rules serves every corner (as in sign-off). The top's part
+was not run in this pass, since the top on these views was still being
+built.

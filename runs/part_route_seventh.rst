@@ -225,22 +225,88 @@ runs/ir/ (glu_part_func.txt and .png, glu_part_shift.txt and .png).
 The limit is 0.6% per rail. The macros draw 40.20 mW of the 46.83 mW in
 func, from their Liberty views, so the figures are estimates (the views are
 the platform's fake SRAMs). The layout is pictured in
-runs/glu_part_final_r13.png (drawn by flow/scripts/gds_picture.py from the
-final GDS of the eco database, before the swap stage, whose swaps change no
-wire).
+runs/glu_part_final_r13b.png (drawn by flow/scripts/gds_picture.py from the
+final GDS of run R13b, section 4).
 
-4 Not run and open
+4 Port register clock balance, run R13b
+=======================================
+
+Run R13b is R13's eco database taken again through the swap stage, finish,
+GDS and views at commit 5c21c81, where the swap stage first brings the
+registers on port paths into sign-off's window (flow/scripts/clock_balance.tcl).
+The stages up to the eco stage are R13's, with the same inputs.
+
+Read in a separate OpenROAD session on R13's final database with its SS
+parasitics, the 1,961 registers reached from the partition's data inputs
+(clock gates aside) lay between 44.0 ps early and 74.6 ps late against the
+mean register arrival, the same worst figure that sign-off read. The 256 registers over 40 ps late were all the
+registers of one gate, ``_53504_`` (ICGx1_ASAP7_75t_R), the return queue's
+first data entry ``u_rsp_queue.data[0]``. Its clock path at SS::
+
+   clkbuf_0_clk            BUFx12f_ASAP7_75t_L   out  74.1 ps
+   delaybuf_38_clk         BUFx12f_ASAP7_75t_L   out 100.7 ps
+   clkbuf_2_1_0_clk        BUFx12f_ASAP7_75t_L   out 134.8 ps
+   clkbuf_leaf_21_clk      BUFx12f_ASAP7_75t_L   out 179.7 ps   (782 sinks below)
+   _53504_                 ICGx1_ASAP7_75t_R     out 271.3 ps   (256 registers)
+   clkbuf_0__26433_        BUFx12f_ASAP7_75t_L   out 307.1 ps
+   clkbuf_1_0__f__26433_   BUFx12f_ASAP7_75t_L   out 339.4 ps
+   clkbuf_leaf_17__26433_  BUFx12f_ASAP7_75t_L   out 396.0 ps
+
+The cells above the gate also clock port registers on the early side, so
+only the gate and the cells under it could be made faster without pushing
+those out. A flavour swap keeps a cell's footprint and pins, so the routed
+database needs no new wire. The swap stage now takes, for every port
+register outside the mean plus or minus 45.6 ps (sign-off's 55.6 ps less 10
+ps for the typical corner, which the flow does not load) at SS or FF, the
+clock cell nearest the port on its path that clocks no port register on the
+other side of the mean, one flavour faster (or slower for an early register),
+and measures again. Its log::
+
+   port registers: 2023
+   clock balance pass 1: _53504_ to ICGx1_ASAP7_75t_L, 256 port registers
+   clock balance pass 1: port registers from -43.2 to 54.9 ps of the mean
+   clock balance pass 2: _53504_ to ICGx1_ASAP7_75t_SL, 256 port registers
+   clock balance pass 2: port registers from -42.7 to 43.9 ps of the mean
+   setup pass 1: 41 endpoints, 85 cells faster, WNS 2.1
+   hold pass 1: 1 endpoints, 0 cells slower, hold -0.2 FF, 16.0 SS
+   launching flop u_rsp_queue.data\[0\]\[455\]_reg to SDFHx1_ASAP7_75t_R
+   launch hold pass 1: 1 endpoints, 1 flops slower, hold 0.9 FF, 16.8 SS
+
+The 2,023 registers are those on port paths in func and the chain ends on
+the scan ports; sign-off counts 1,988 in func and 2,023 in shift. The one hold
+miss that the faster gate made was a scan hop with no gate between its
+flops, from ``u_rsp_queue.data[0][455]_reg`` under ``_53504_`` into
+``u_rsp_queue.data[0][714]_reg`` under ``_53502_``, -0.2 ps at FF. The
+data-path swaps find no cell on such a hop, so its launching flop took the
+slower flavour, which left +0.9 ps. The first version of that step took the
+capture flop, since a path's pins run from its end to its start, and that
+was corrected before the run.
+
+The first sign-off run on R13b (commit 5c21c81, not recorded) passed every
+port skew item and failed only because the pending row ``glu_part:clocks``
+then had nothing under it. With the row removed, the recorded run (commit
+d68a582, ``signoff run -j 12 signoff/glu_part.toml --record``, 688 s) ended::
+
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       15 of 15 items passed
+         port_skew/func/SS/clk: 0.043896 ns (at most 0.05555), u_rsp_queue.data[0][256]_reg/CLK at 0.3665, mean 0.3226; 0 of 1988 port registers over
+         port_skew/func/TT/clk: 0.042256 ns (at most 0.05555), mean 0.2384
+         port_skew/func/FF/clk: 0.042853 ns (at most 0.05555), mean 0.1934
+   figures: ... cell_area_um2=6108.3 wire_length_um=4.139e+05 power_mw=46.833 period_ns=1.111 setup_slack_ns=0.00209 hold_slack_ns=0.000907 ...
+   SIGNOFF PASS glu_part-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv. Hold is met by 0.9 ps at FF on that
+scan hop, so the partition leaves almost no hold margin for the engine's
+flat timing there.
+
+The shift IR variant (``make signoff-part-shift``, power and IR only) passed
+again with 14.31 mW, VDD 0.088% and VSS 0.090%. In func the IR check read
+VDD 0.308% and VSS 0.398% (46.83 mW). The excerpts and drop maps in runs/ir/
+are now those of R13b (``make ir-report-part``).
+
+5 Not run and open
 ==================
 
-- Port register skew, 74.6 ps at SS and 60.3 ps at TT against 55.6 ps,
-  is the only item that sign-off leaves open. Read with the flow's
-  constraints on the final database at SS, the worst register's clock
-  passes four buffers, an ICGx1_ASAP7_75t_R driving 6.3 fF at 100.8 ps slew
-  (84.1 ps) and three buffers under the gate, 366 ps from the port.
-  ``u_miss_queue.wait_lanes[14][1]_reg`` passes six buffers, its gate
-  driving 1.9 fF (29.1 ps) and two buffers, 318 ps. A stronger gate, a gate
-  beside its first buffer, or balancing of the port registers' leaves were
-  not tried.
 - The eco route does not yet end clean. Its incremental route stopped on
   DRT-1231 in both forms tried, and its fallback left 564 router markers
   (mostly clock nets with the double-spacing rule beside the rails on M1

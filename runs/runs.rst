@@ -41,12 +41,12 @@ top's DRC run. Runs P5 to B1 are recorded in the record of scan
 stitching and hold cells, runs R1 to R5 in the partition first route record,
 run R6 in the partition second route record, runs R7 to R7h in the
 partition third route record, run R8 in the partition fourth route record, runs E9 to E10a in the
-comparator array record, run R9 in the partition fifth route record, runs R10a, E11, E12, R11, R12 and R12b in the partition sixth route record, run R13 in the partition seventh route record,
+comparator array record, run R9 in the partition fifth route record, runs R10a, E11, E12, R11, R12 and R12b in the partition sixth route record, runs R13 and R13b in the partition seventh route record,
 runs T1 to T9, L1, L2 and G1 in the top level first pass record, runs FP1
 to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, and run TR1 in the record of the first detailed route of the centre-region top. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
-Only R6, R7h, R8 and T9 have finished detailed routing, with markers left. The DRC column
+R6, R7h, R8, R13, T9 and TR1 have finished detailed routing, R13 alone with no marker left. The DRC column
 gives the detailed router's markers where it ran. Area is the standard cell
 area without macros, partitions, taps and fill, in um2, read from the final
 database; earlier runs' areas were not kept.
@@ -505,6 +505,16 @@ database; earlier runs' areas were not kept.
      - 42,342
      - 6,108.3
      - commit 42568c6 from synthesis at 12 threads; recorded sign-off SIGNOFF OPEN, only port register skew open (74.6 ps SS against 55.6 ps)
+   * - R13b
+     - partition, routed, extracted (sign-off)
+     - +2.1
+     - 0.0
+     - +16.8 SS, +0.9 FF (sign-off +0.9)
+     - 0
+     - as R13 (the swap stage changes no wire)
+     - 42,342
+     - 6,108.3
+     - R13's eco database through the swap stage with the port register clock balance at commit 5c21c81 (gate ``_53504_`` R to SL); port register skew 43.9 ps SS, 42.3 ps TT, 42.9 ps FF; recorded sign-off at d68a582 SIGNOFF PASS
    * - TR1
      - top, routed, on early partition views
      - -114.4 extracted

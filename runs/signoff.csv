@@ -24,9 +24,9 @@ glu_part-func,core_area_um2,16755.5
 glu_part-func,die_area_um2,17153.2
 glu_part-func,excepted_endpoints,96
 glu_part-func,exceptions,10
-glu_part-func,hold_slack_ns,0.00732
+glu_part-func,hold_slack_ns,0.000907
 glu_part-func,period_ns,1.111
-glu_part-func,power_mw,46.8317
+glu_part-func,power_mw,46.8331
 glu_part-func,setup_slack_ns,0.00209
 glu_part-func,synth_cells,33685
 glu_part-func,timed_endpoints,43550

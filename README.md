@@ -9,7 +9,7 @@ the packet-memory port, the 100 MHz register port and the test clocking. The
 design is implemented in ASAP7 at 900 MHz for the functional, scan shift and
 scan capture modes.
 
-![Partition final layout, run R13, commit 42568c6: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r13.png)
+![Partition final layout, run R13b, commit 5c21c81: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r13b.png)
 
 ## Targets and results
 
@@ -27,26 +27,26 @@ which points to the record of each.
 | Partition outline                           | 17,253.4 um2 within 1%, 2:1 | 185.22 x 92.61 um (-0.58%), 53.88% on the synthesized basis | R12, 7929817 |
 | Partition congestion                        | no overflow            | 0 at the route stage's global route        | R13, 42568c6 |
 | Partition detailed route                    | no violation           | 0 after the route stage's eight iterations; sign-off routing, DRC (38 of 190 windows) and LVS pass after the eco, whose own route left 564 router markers on nets with the clock tree's spacing rule | R13, 42568c6 |
-| Partition setup and hold, routed, extracted | met at SS and FF       | setup +2.1 ps SS, hold +7.3 ps (sign-off, all modes) | R13, 42568c6 |
-| Partition port register skew                | at most 55.6 ps        | 74.6 ps SS, 60.3 ps TT, 52.7 ps FF (open)  | R13, 42568c6 |
-| Partition sign-off                          | SIGNOFF PASS           | SIGNOFF OPEN: 27 checks pass, clocks open (port register skew) | R13, 42568c6 |
+| Partition setup and hold, routed, extracted | met at SS and FF       | setup +2.1 ps SS, hold +0.9 ps FF (sign-off, all modes) | R13b, d68a582 |
+| Partition port register skew                | at most 55.6 ps        | 43.9 ps SS, 42.3 ps TT, 42.9 ps FF         | R13b, d68a582 |
+| Partition sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 28 checks (recorded run)     | R13b, d68a582 |
 | Top channels and congestion                 | at most 12 um, no overflow | 11.664 um and 11.880 um; overflow 0 at global route (centre region, R8's views) | FP3, af54687 |
 | Top detailed route                          | no violation           | 7,905 markers after three iterations (centre region, early partition views; T9's west region 26,299) | TR1, 004d157 |
 | Top setup and hold, routed, extracted       | met at SS and FF       | `func` setup -580.2 ps SS, hold -58.0 ps FF; `shift` hold -129.8 ps SS; `capture` hold -95.8 ps FF (constraints of 8097e77 on T9) | T9, 8097e77 |
 | Scan chains                                 | at most 300, within 2% | partition 24 of 279 and 280, top 22 of 281 and 282 | R8, T1 |
 | Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.10% after the tree | R13 42568c6, TR1 004d157 |
-| SLVT share                                  | at most 32% of cells   | partition 4.77% final (2,018 of 42,342 cells), top 5.58% (final) | R13 42568c6, T9 |
-| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.397% `func`, 0.090% `shift` (runs/ir/); top 4.28% and 3.82% `func` (a `tool:` row); own check 0.98% and 1.30% | R13 42568c6, T9 c1571e5 |
+| SLVT share                                  | at most 32% of cells   | partition 4.79% final (2,027 of 42,342 cells), top 5.58% (final) | R13b 5c21c81, T9 |
+| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.398% `func`, 0.090% `shift` (runs/ir/); top 4.28% and 3.82% `func` (a `tool:` row); own check 0.98% and 1.30% | R13b d68a582, T9 c1571e5 |
 | Flat timing across the hierarchy            | met at SS and FF       | `func` setup -938.2 ps SS (reset into partition 2) | T9 with R8, dcd9abb |
 
 ## Status
 
-The design is **not signed off**. The partition's recorded sign-off run
-(R13, commit 42568c6) ends SIGNOFF OPEN: 27 checks pass, among them
-routing, DRC, LVS, slack in all three modes, electrical and IR, and the
-port register skew of its clock check is open. The top has no sign-off run
-on final partition views. Each open item stands in `signoff/pending` with
-its best figure and cause.
+The partition `glu_part` is signed off: its recorded sign-off run (R13b,
+commit d68a582) ends SIGNOFF PASS with 28 checks passing, among them
+routing, DRC, LVS, slack in all three modes, clocks, electrical and IR. The
+top `glu_top`, and so the engine, is **not signed off**: it has no sign-off
+run on final partition views. Each open item stands in `signoff/pending`
+with its best figure and cause.
 
 Done: the specification, interface and review documents; the protocol and
 reference models; the full RTL of both levels, frozen at commit 13ab9d1
@@ -62,9 +62,11 @@ on placed and unplaced netlists only (runs/test_netlist_sims.rst).
 
 Open:
 
-- Partition clocks: port register skew 74.6 ps at SS against 55.6 ps
-  (run R13). The partition's eco route stops on DRT-1231 and falls back to
-  a full route that leaves 564 router markers, which sign-off passes.
+- Partition: hold is met by 0.9 ps at FF on one scan hop (run R13b), which
+  leaves almost no margin for flat timing. The partition's eco route stops
+  on DRT-1231 and falls back to a full route that leaves 564 router
+  markers, which sign-off passes; the retry on the named pins' nets
+  (commit 1a923ba) has not run on the partition.
 - Top routing, DRC, LVS, slack, clocks and electrical: the centre-region
   top on early partition views (TR1) routed to 7,905 markers after three
   iterations, most of them in the top logic region around the miss table
