@@ -14,11 +14,12 @@ given in the Gather Load Unit Specification and the Gather Load Unit
 Interface. These notes give what the chip must provide and meet at the
 block's boundary.
 
-The block is not signed off. Every figure below names the run and commit
-that made it. Most come from the last routed top (run T9, on the views of
-partition run R8) and from the floorplan of the current top (run FP3),
-because the final partition run and the top's run on its views have not been
-made. Where a figure awaits those runs, this is said.
+The partition is signed off (run R13b, commit d68a582) and the block is not.
+Every figure below names the run and commit that made it. The partition's
+figures come from R13b. The top's come from the last routed top (run T9, on
+the views of partition run R8) and from the floorplan of the current top
+(run FP3), because no top has yet been built on R13b's views. Where a figure
+awaits that run, this is said.
 
 1.1 Hand-off views
 ------------------
@@ -74,10 +75,11 @@ level are given in the following table.
 The mode constraints are written for each corner, because their port delays
 refer to the register nearest the mean clock arrival at that corner, and the
 top's shift constraints set the phases' latency from the arrivals. They keep
-the ``BUFx4_ASAP7_75t_R`` driver and 10 fF load that sign-off assumed. No
-hand-off has been built from a final layout at this commit. The target's
-parts were tried on placed databases only (Hand-off target trial,
-section 1).
+the ``BUFx4_ASAP7_75t_R`` driver and 10 fF load that sign-off assumed.
+``make handoff-part`` has handed off the 19 views of the partition from the
+final database of R13b, in a clean checkout of commit d68a582 (Hand-off
+target trial, section 5). No view of the top has been handed off from a
+final layout.
 
 2 Placement
 ===========
@@ -88,7 +90,8 @@ section 1).
 The block is a rectangle with its core ports on the north and south edges,
 where the engine's cores abut. Its outline, from the floorplan of run FP3
 (commit af54687) on the partition views of run R8, is given in the following
-table with that of run T9, the last routed top.
+table with that of run T9, the last routed top. Section 2.2 gives the
+outline of the signed-off partition.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +138,7 @@ copies then stand on the placer's 0.144 um step.
 
    * - Origin (um)
      - R8 outline, 185.76 x 92.88 um (H2)
-     - Current outline, 185.22 x 92.61 um (H3)
+     - R13b's outline, 185.22 x 92.61 um (H3)
    * - x, column 0 (``u_part0``, ``u_part4``)
      - 11.664
      - 11.664
@@ -158,9 +161,9 @@ copies then stand on the placer's 0.144 um step.
      - 828.792 x 221.400 um
      - 826.776 x 220.860 um
 
-The final partition run of the current RTL sets the outline, so the
-origins and the die of its top will be those of H3 if its outline is
-unchanged.
+The signed-off partition of run R13b (commit d68a582) has this outline in
+its abstract, so a top on its views takes the origins and die of H3. No top
+on R13b's views has been laid out at this commit.
 
 3 Pins and abutment
 ===================
@@ -170,11 +173,12 @@ unchanged.
 
 The core ports of partition p lie on the die edge directly outside that
 partition's pin edge, in the same order, at the same x and on the same layer
-as the partition pins (Gather Load Unit Specification, section 8.2). The
-partition's pins lie at an even pitch of 0.126 um between 0.12 and 0.88 of
-its width (from commit 7929817, clear of the banks; 0.166 um over the whole
-width before), on M5 for an even pin index and on M3 for an odd one, in the
-order of the Gather Load Unit Interface, section 7. Each core therefore sees 807 core ports (535
+as the partition pins (Gather Load Unit Specification, section 8.2). In the
+abstract of R13b (commit d68a582) the partition's 1,119 north pins run from
+x = 22.284 to 162.924 um, 0.12 to 0.88 of its width and clear of the banks,
+at a mean pitch of 0.126 um with each pin on a track of its layer. They are
+on M5 for an even pin index and on M3 for an odd one, in the order of the
+Gather Load Unit Interface, section 7. Each core therefore sees 807 core ports (535
 ``core<p>_req_*`` and 272 ``core<p>_rsp_*``) in that order, and its own pins
 must line up with them. The top's 12 um spine channel between the partition
 and the die edge holds a port buffer (``BUFx2_ASAP7_75t_L``) on every
@@ -270,10 +274,12 @@ top-bumps`` on its power grid before its sign-off run.
 
 The static IR drop limit of 3% at 1.25 times the worst power is shared as
 0.6% in the partition and 1.8% in the top (Gather Load Unit Specification,
-section 9.3). The figures are given in the following table, each partition
-counted at its own ``func`` power of 47.09 mW and the top at 397.4 mW in
-``func`` and 387.1 mW in ``shift`` (runs T9 and R8, Bump Map and SRAM Power
-IR Runs, sections 2 to 4).
+section 9.3). The figures are given in the following table. The
+partition's are from its sign-off runs on R13b at 46.83 mW in ``func`` and
+14.31 mW in ``shift`` (commit d68a582, Partition seventh route, section 4).
+The top's are from T9 on R8's views, each partition counted at R8's ``func``
+power of 47.09 mW and the top at 397.4 mW in ``func`` and 387.1 mW in
+``shift`` (Bump Map and SRAM Power IR Runs, sections 2 to 4).
 
 .. list-table::
    :header-rows: 1
@@ -284,9 +290,9 @@ IR Runs, sections 2 to 4).
      - ``shift``
      - Source
    * - Partition, sign-off
-     - 0.355% / 0.313%
-     - 0.110% / 0.109%
-     - R8's database, SRAM power of commit fbf5444
+     - 0.308% / 0.398%
+     - 0.088% / 0.090%
+     - R13b, commit d68a582, SRAM power of commit fbf5444
    * - Top, sign-off
      - 4.28% / 3.82%
      - 4.28% / 3.81%
@@ -365,7 +371,7 @@ by mode, section 2).
    * - ``func``: spread of the eight partition clock pins
      - 34.9 ps
      - 24.5 ps
-   * - Partition view insertion delay (R8)
+   * - Partition view insertion delay (R8, counted above)
      - 249.4 ps
      - 158.6 ps
    * - ``shift``: ``shift_ph0``, top's own registers, mean
@@ -395,6 +401,35 @@ estimates of the tree stage, before routing. The latencies of the final top awai
 which ``make top-clocks`` writes them at SS and FF. In T9 the register skew
 at the port registers was 61.1 ps at SS against the 55.6 ps that sign-off
 allows, and the clock slew 241 ps at TT at six pins (section 10).
+
+The clock figures of the signed-off partition (run R13b, commit d68a582),
+counted from its clock pin, are given in the following table. The view
+insertion delay is the middle of the earliest and latest clock tree paths
+of the Liberty views, which the top's tree stage adds to the trunk latency.
+The mean arrival is sign-off's clock arrival figure (at SS and FF also the
+finish stage's mean over the 6,493 registers), and the port register skew
+is sign-off's item against its 55.6 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Partition, from its clock pin
+     - SS
+     - TT
+     - FF
+   * - View insertion delay (Liberty views)
+     - 245.4 ps
+     - 190.8 ps
+     - 162.2 ps
+   * - Mean register arrival (sign-off)
+     - 322.6 ps
+     - 238.4 ps
+     - 193.4 ps
+   * - Port register skew (sign-off)
+     - 43.9 ps
+     - 42.3 ps
+     - 42.9 ps
 
 6 Port budgets
 ==============
@@ -489,12 +524,13 @@ clock is stopped.
 
 Every register is a scan flop except the phase counter and the two reset
 synchronizers. The chains and the phases that shift them are given in the
-following table (Gather Load Unit Interface, section 3.1). The chain
-lengths of the current RTL come from the stitch of run E12 (commit 7929817)
-for the partition and from the top's 6,199 scan flops in 23 chains
-(commit 3a40e0c), for which no top netlist has yet been built. Before the
-compare change the final netlists of runs R8 and T9 held 279 and 280 flops
-a partition chain and 281 and 282 in each of 22 top chains.
+following table (Gather Load Unit Interface, section 3.1). The partition's
+chains are those of the signed-off run R13b (commit d68a582), the same 270
+and 271 flops as the stitch of run E12 (commit 7929817). The top's lengths
+come from its 6,199 scan flops in 23 chains (commit 3a40e0c), for which no
+top netlist has yet been built. Before the compare change the final
+netlists of runs R8 and T9 held 279 and 280 flops a partition chain and 281
+and 282 in each of 22 top chains.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +566,8 @@ flop.
 A pattern is applied in the following steps. The project's shift simulation
 (``make check-shift``) uses the same sequence from an unknown state and
 passed every chain of the block on the final netlists of T9 and R8 with a
-322-bit pattern (Top level first pass, section 7.2).
+322-bit pattern (Top level first pass, section 7.2). It has not run on the
+netlist of R13b.
 
 1. Stop every clock, set ``test_mode`` to 1 and hold it there for the whole
    test. Hold ``rst_n`` and ``reg_rst_n`` steady.
@@ -597,8 +634,9 @@ Unit Interface, section 5.1).
 The cycle count is from a unit simulation of ``glu_bist`` against the
 project's macro models (Gather Load Unit Specification, section 5.2, first
 stated at commit 5c8604e). The BIST runs of both testbenches pass on the RTL
-and on the final netlists of R8 and T9 in sign-off's gate-level check
-(Partition fourth route, section 5, and Top level first pass, section 7.2).
+and in sign-off's gate-level check, the partition's on the final netlist of
+R13b (commit d68a582, Partition seventh route, section 4) and the top's on
+that of T9 (Top level first pass, section 7.2).
 The top's netlist run simulates the partitions as their RTL (Top
 constraints by mode, section 3). The project's BIST simulation (``make
 check-bist``) follows the steps above in all eight partitions of the engine
@@ -623,30 +661,35 @@ pending items with its figure.
    * - Item
      - State
    * - Sign-off
-     - Neither level is signed off. The partition's last sign-off run (R8,
-       commit dc1837d) is OPEN on routing, DRC, LVS, setup (-68.1 ps), hold
-       (-18.2 ps) and slew. The top's (T9, commit dcd9abb) left routing,
-       DRC, LVS, timing, slew, clocks and IR open.
-   * - Final layouts
-     - The partition's final run on the current RTL and the top's run on its
-       views have not been made, so no hand-off view, latency, bump map or
-       outline of them exists at this commit.
-   * - Partition outline of the current RTL
-     - The floorplan stage sizes the partition from its synthesized cells,
-       and since the line compares moved (commit b63aec8) it gives 185.22 x
-       92.61 um (run H1, commit cdfb40e) instead of R8's 185.76 x 92.88 um,
-       which the Gather Load Unit Specification, section 8.1, still gives.
-       Its area stays within the die area goal. The top's floorplan stage
-       places it from commit 04cab0f on (run H3), and no later stage of the
-       top has run on it.
+     - The partition is signed off. Its recorded sign-off run (R13b, commit
+       d68a582) ends SIGNOFF PASS with 28 checks, and its ``shift`` IR
+       variant passes at 14.31 mW. The top is not signed off. Its last
+       sign-off run (T9, commit dcd9abb) left routing, DRC, LVS, timing,
+       slew, clocks and IR open.
+   * - Partition hold margin
+     - R13b meets hold by only 0.9 ps at FF, on one scan hop from
+       ``u_rsp_queue.data[0][455]_reg`` into
+       ``u_rsp_queue.data[0][714]_reg``, so flat timing has almost no hold
+       margin there. Setup is met by 2.1 ps at SS.
+   * - Top on R13b's views
+     - Every figure of the top in these notes comes from runs on earlier
+       partition views (R8's for T9 and FP3). No top has been built on
+       R13b's views, so no hand-off view, latency, bump map or final die of
+       the top exists at this commit. R13b's outline of 185.22 x 92.61 um
+       lies 0.58% below the 185.76 x 92.88 um fixed at RTL freeze, within
+       the die area goal (Gather Load Unit Specification, section 8.1), and
+       only the top's floorplan stage has placed it (run H3).
    * - SRAM timing views
      - The kit's SRAM views are typical only. Every corner reads them, with
-       10% early and late derates on their arcs, so every SRAM path figure
-       is an estimate.
+       10% early and late derates on their arcs, so every SRAM path figure,
+       in R13b's sign-off as elsewhere, is an estimate.
    * - SRAM power
      - The IR figures use, for each macro, the higher of the estimate (1.5,
        0.8 and 0.5 mW an instance) and the kit's view, both estimates
-       (Gather Load Unit Specification, section 9.3). None exists for
+       (Gather Load Unit Specification, section 9.3, commit fbf5444). In
+       R13b's ``func`` run every macro's power is its view's, 40.20 of the
+       46.83 mW, and in its ``shift`` run the data banks and the return
+       buffer are raised to their estimates. None exists for
        ``fakeram7_128x64``.
    * - Top IR drop (``tool:`` row)
      - Sign-off's solver feeds each partition's whole current at the
@@ -658,10 +701,12 @@ pending items with its figure.
    * - Clocks
      - T9's port register skew (61.1 ps against 55.6 ps at SS) and clock
        slew (241 ps at TT) are unmet, and the trunks are not yet matched by
-       equal routed length. ``capture`` latencies were not measured.
+       equal routed length. ``capture`` latencies were not measured. The
+       partition's own port register skew is met in R13b (section 5.2).
    * - Flat timing
      - Fails in every mode on T9 with R8 (worst -938.2 ps setup in
-       ``func`` at SS), across the partition boundaries.
+       ``func`` at SS), across the partition boundaries. It has not been
+       run with R13b.
    * - Scan enable
      - No sign-off mode times a change of ``scan_en``. The flow repairs its
        tree as a core input with 444 ps, which is not a sign-off figure.
