@@ -115,7 +115,14 @@ $(TOP_BUILD)/stamps/top_eco: $(TOP_BUILD)/7_route.odb FORCE
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/stamps/top_eco
 	$(call run_top,eco)
 
-$(TOP_BUILD)/stamps/top_finish: $(TOP_BUILD)/7_eco.odb FORCE
+# A full detailed route where the eco's incremental route left markers
+$(TOP_BUILD)/stamps/top_reroute: $(TOP_BUILD)/7_eco.odb FORCE
+	$(call stamp,$< $(TOP_COMMON) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_reroute.tcl)
+
+$(TOP_BUILD)/7_reroute.odb: $(TOP_BUILD)/stamps/top_reroute
+	$(call run_top,reroute)
+
+$(TOP_BUILD)/stamps/top_finish: $(TOP_BUILD)/7_reroute.odb FORCE
 	$(call stamp,$< $(TOP_COMMON) $(FLOW_SCRIPTS)/top_finish.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/top_finish
@@ -153,7 +160,7 @@ top-bumps: $(TOP_BUILD)/4_pdn.odb
 # -----------------------------------------------------------------------------
 
 .PHONY: top-synth top-scan top-floorplan top-pdn top-place top-cts top-route
-.PHONY: top-eco top-finish top-gds top-bumps top-clocks top-layout
+.PHONY: top-eco top-reroute top-finish top-gds top-bumps top-clocks top-layout
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-scan:      $(TOP_BUILD)/2_scan.odb
@@ -163,6 +170,7 @@ top-place:     $(TOP_BUILD)/5_place.odb
 top-cts:       $(TOP_BUILD)/6_cts.odb
 top-route:     $(TOP_BUILD)/7_route.odb
 top-eco:       $(TOP_BUILD)/7_eco.odb
+top-reroute:   $(TOP_BUILD)/7_reroute.odb
 top-finish:    $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
 top-clocks:    $(TOP_BUILD)/reports/clocks_SS.txt $(TOP_BUILD)/reports/clocks_FF.txt
