@@ -76,12 +76,6 @@ modes  = ["func"]
 reason = "asynchronous resets, asserted at once and released through their two-flop reset synchronizers"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_reg_port.hold_*", "u_reg_port.cross_req_reg"]
-to     = ["scan_out*"]
-reason = "a register of the register port that ends a scan chain (a held command register, or the request flop ahead of its synchronizer, as the stitch by location orders the chain) reaches its scan_out port through the scan path alone, and the tester reads scan_out only while shifting, when every register runs on the test clock"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_port.cross_req_reg", "u_reg_port.cross_ack_reg"]
 reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
