@@ -43,10 +43,10 @@ run R6 in the partition second route record, runs R7 to R7h in the
 partition third route record, run R8 in the partition fourth route record, runs E9 to E10a in the
 comparator array record, run R9 in the partition fifth route record, runs R10a, E11, E12, R11, R12 and R12b in the partition sixth route record, runs R13 and R13b in the partition seventh route record,
 runs T1 to T9, L1, L2 and G1 in the top level first pass record, runs FP1
-to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, and run TR1 in the record of the first detailed route of the centre-region top. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
+to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, and run TR2 in the record of the top on the signed-off partition's views. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
-R6, R7h, R8, R13, T9 and TR1 have finished detailed routing, R13 alone with no marker left. The DRC column
+R6, R7h, R8, R13, T9, TR1 and TR2 have finished detailed routing, R13 and TR2 with no marker left. The DRC column
 gives the detailed router's markers where it ran. Area is the standard cell
 area without macros, partitions, taps and fill, in um2, read from the final
 database; earlier runs' areas were not kept.
@@ -525,6 +525,16 @@ database; earlier runs' areas were not kept.
      - 36,770 after the tree
      - not read
      - commit 004d157 at 3 threads; eco stage stopped in its detailed route
+   * - TR2
+     - top, rerouted, extracted (sign-off), on R13b's views
+     - -92.6
+     - -4.77
+     - met in func; -42.6 FF in shift and capture
+     - 0
+     - 0 after the route stage's seven iterations; 5,643 after the eco's route; 0 after the reroute stage's eight
+     - 37,667
+     - 6,664.4
+     - commits 1a923ba to 2c8c5f7 at 10 threads; sign-off (not recorded) FAIL on stale pending rows, open in slack, clocks (clock slew), electrical, IR and DRC (M4.W.3)
    * - T9
      - top, routed and extracted
      - -758.5

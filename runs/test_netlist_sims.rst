@@ -257,15 +257,53 @@ also fails on partition 3 macro 7 alone (510 s). With bit
    NOTE bad input: read data bit 12 of macro 7 in partition 3 stuck at 0
    FAIL bist: partition 3 macro 7 (return buffer macro 1, STATUS bit 23)
 
-4 Open
-======
+4 Final netlists
+================
 
-The final netlists do not exist yet, and the four targets are still to be
-run on them with ``make checks``. Until then the top netlists used here have
-no legal placement, clock tree or repair cells, and their partition views
-were made from a placed partition. The partition's full run was in global
-routing when this record was written. The segmentation fault of the top's
-detailed placement was seen on the stand-in views only and was not pursued.
+The checks ran at commit 2c8c5f7 on the final netlists: the top of run TR2
+(``final.v`` of its eco stage, whose cells the reroute stage keeps) and the
+partition of run R13b (``final.v``, signed off), with the checks' make
+targets and ``TOP_NETLIST`` and ``PART_NETLIST`` set to copies of the two.
+Their results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Result
+   * - ``check-chains``
+     - passes: 215 chains, 58,145 scan flops chained once each, 269 to 271
+       flops a chain (0.7%, limit 2.0%), 6 clock root changes with 6
+       lockup latches, no chain ending on a synchronizer's first stage
+   * - ``check-shift``
+     - passes: 215 chains of up to 271 flops shifted a 311-bit pattern
+       intact from an unknown state on the four phases, in zero delay with
+       each of the 6 clock roots 0.5 ns late in turn
+   * - ``selftest-shift-engine-broken``
+     - fails as it must: the chain of ``scan_in[178]`` in ``u_part7`` breaks
+       after 215 elements and its ``scan_out`` gives bit 2 wrong
+   * - ``selftest-shift-engine-lockup``
+     - fails as it must: bit 6 of the pattern leaves ``scan_out[194]`` as 1,
+       not 0
+   * - ``selftest-shift-engine-phase``
+     - fails as it must: with the enables of ``u_phase_gate1`` and
+       ``u_phase_gate2`` swapped, chains never leave the unknown state (the
+       check names ``scan_in[163]`` to ``scan_in[167]`` first)
+   * - ``check-bist``
+     - passes: March C- ran in the 8 partitions (5,180 to 5,558 cycles) and
+       every one of the 80 macros passed
+   * - ``selftest-bist``
+     - fails as it must, on partition 3 macro 7 alone (return buffer macro
+       1, STATUS bit 23), with read data bit 12 of that macro stuck at 0
+
+The shift simulation runs with zero delay, so the setup and hold of every
+scan hop and lockup latch, the tree's skew beyond 0.5 ns, the phase stagger
+and the scan port budgets are left to static timing. The TR2 top is not
+signed off (record of the top on the signed-off partition's views).
+
+5 Open
+======
 
 The following are not covered by these simulations:
 

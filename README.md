@@ -31,22 +31,25 @@ which points to the record of each.
 | Partition port register skew                | at most 55.6 ps        | 43.9 ps SS, 42.3 ps TT, 42.9 ps FF         | R13b, d68a582 |
 | Partition sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 28 checks (recorded run)     | R13b, d68a582 |
 | Top channels and congestion                 | at most 12 um, no overflow | 11.664 um and 11.880 um; overflow 0 at global route (centre region, R8's views) | FP3, af54687 |
-| Top detailed route                          | no violation           | 7,905 markers after three iterations (centre region, early partition views; T9's west region 26,299) | TR1, 004d157 |
-| Top setup and hold, routed, extracted       | met at SS and FF       | `func` setup -580.2 ps SS, hold -58.0 ps FF; `shift` hold -129.8 ps SS; `capture` hold -95.8 ps FF (constraints of 8097e77 on T9) | T9, 8097e77 |
-| Scan chains                                 | at most 300, within 2% | partition 24 of 279 and 280, top 22 of 281 and 282 | R8, T1 |
-| Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.10% after the tree | R13 42568c6, TR1 004d157 |
-| SLVT share                                  | at most 32% of cells   | partition 4.79% final (2,027 of 42,342 cells), top 5.58% (final) | R13b 5c21c81, T9 |
-| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.398% `func`, 0.090% `shift` (runs/ir/); top 4.28% and 3.82% `func` (a `tool:` row); own check 0.98% and 1.30% | R13b d68a582, T9 c1571e5 |
-| Flat timing across the hierarchy            | met at SS and FF       | `func` setup -938.2 ps SS (reset into partition 2) | T9 with R8, dcd9abb |
+| Top detailed route                          | no violation           | 0 after the route stage's seven iterations and after the reroute stage's eight; sign-off routing and LVS pass, DRC open in one rule (M4.W.3, 734 markers in 382 of 1,909 windows) | TR2, 2c8c5f7 |
+| Top setup and hold, routed, extracted       | met at SS and FF       | `func` setup -92.6 ps SS (core inputs into the partitions), hold met; `shift` and `capture` hold -42.6 ps FF (register port synchronizer) | TR2, 2c8c5f7 |
+| Scan chains                                 | at most 300, within 2% | 215 chains of 269 to 271 flops (0.7%) on the final netlists, shift and BIST simulations pass | TR2 with R13b, 2c8c5f7 |
+| Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.34% final (222.6 of 6,664.4 um2) | R13 42568c6, TR2 2c8c5f7 |
+| SLVT share                                  | at most 32% of cells   | partition 4.79% final (2,027 of 42,342 cells), top 16.3% final (6,158 of 37,667) | R13b 5c21c81, TR2 2c8c5f7 |
+| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.398% `func`, 0.090% `shift` (runs/ir/); top 3.72% and 4.15% `func` (a `tool:` row, TR2); own check 0.98% and 1.30% (T9) | R13b d68a582, TR2 2c8c5f7, T9 c1571e5 |
+| Flat timing across the hierarchy            | met at SS and FF       | `func` setup -92.3 ps SS, hold -40.3 ps FF; `shift` hold -42.6 ps FF; `capture` hold -67.1 ps SS | TR2 with R13b, 2c8c5f7 |
 
 ## Status
 
 The partition `glu_part` is signed off: its recorded sign-off run (R13b,
 commit d68a582) ends SIGNOFF PASS with 28 checks passing, among them
 routing, DRC, LVS, slack in all three modes, clocks, electrical and IR. The
-top `glu_top`, and so the engine, is **not signed off**: it has no sign-off
-run on final partition views. Each open item stands in `signoff/pending`
-with its best figure and cause.
+top `glu_top`, and so the engine, is **not signed off**. Its run on the
+signed-off partition's views (TR2, commit 2c8c5f7) routes clean and passes
+sign-off's routing, LVS, crossings, levels, power and gate-level checks,
+with setup, hold in the test modes, clock slew, electrical, one DRC rule
+and IR open (runs/top_route_final_views.rst). Each open item stands in
+`signoff/pending` with its best figure and cause.
 
 Done: the specification, interface and review documents; the protocol and
 reference models; the full RTL of both levels, frozen at commit 13ab9d1
@@ -57,8 +60,9 @@ timing views; the partition routed and extracted with setup, hold, slew
 and IR met (runs/part_route_seventh.rst, IR excerpts and drop maps in
 runs/ir/); the hand-off target (`make handoff`), run on the partition's final
 database alone (runs/handoff_trial.rst); the project's own checks, each seen to fail on a bad input,
-among them the engine scan shift and memory BIST simulations, so far run
-on placed and unplaced netlists only (runs/test_netlist_sims.rst).
+among them the engine scan shift and memory BIST simulations, which pass
+on the final netlists of TR2 and R13b and fail on their bad inputs
+(runs/test_netlist_sims.rst).
 
 Open:
 
@@ -67,14 +71,18 @@ Open:
   on DRT-1231 and falls back to a full route that leaves 564 router
   markers, which sign-off passes; the retry on the named pins' nets
   (commit 1a923ba) has not run on the partition.
-- Top routing, DRC, LVS, slack, clocks and electrical: the centre-region
-  top on early partition views (TR1) routed to 7,905 markers after three
-  iterations, most of them in the top logic region around the miss table
-  and in the spine channels; the top has not been built on R13's views.
+- Top slack: the core inputs into the partitions miss setup by 92.6 ps at
+  SS, since the top's registers are clocked 308 to 369 ps after the
+  partitions' clock pins and the input delay counts from them; hold in
+  shift and capture misses by 42.6 ps at the register port's synchronizer.
+- Top clocks, electrical and DRC: clock slew 102.8 ps at TT at one clock
+  gate, 37 slew pins and 23 unbuffered `scan_out` ports, and 734 M4.W.3
+  markers (run TR2). The trunks spread 62.7 ps at SS once routed.
 - Top IR drop: a `tool:` row, with the own check `make check-ir-top`
   standing in; the partition's M6 drop between the top's M7 landings reads
   1.08% and 1.09% against 0.6% (`make check-ir-landings`).
-- Flat timing fails in every mode on T9.
+- Flat timing fails on TR2 with R13b: func setup -92.3 ps at SS and hold
+  -40.3 ps at FF, shift hold -42.6 ps at FF, capture hold -67.1 ps at SS.
 - Three partition mutants and one top mutant survive within the bars.
 - The SRAM simulation models under `sim/macros/` set no timescale, so a
   simulation that compiles them after a file without one counts their
