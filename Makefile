@@ -110,6 +110,19 @@ ir-report-part:
 	    --die $(PART_DIE) --excerpt runs/ir/glu_part_$$mode.txt --picture runs/ir/glu_part_$$mode.png || exit 1; \
 	done
 
+# The same for the top, from its functional and shift sign-off runs
+.PHONY: ir-report-top
+TOP_DIE      := 826.776,220.86
+TOP_IR_FUNC  ?= build/signoff/glu_top-func
+TOP_IR_SHIFT ?= build/signoff/glu_top_shift
+
+ir-report-top:
+	@mkdir -p runs/ir
+	$(PYTHON_EXE) scripts/ir_report.py --run $(TOP_IR_FUNC) --name "$(RUN_NAME)" --die $(TOP_DIE) \
+	  --excerpt runs/ir/glu_top_func.txt --picture runs/ir/glu_top_func.png
+	$(PYTHON_EXE) scripts/ir_report.py --run $(TOP_IR_SHIFT) --name "$(RUN_NAME)" --die $(TOP_DIE) \
+	  --excerpt runs/ir/glu_top_shift.txt --picture runs/ir/glu_top_shift.png
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
