@@ -145,3 +145,24 @@ The GDS is now 77,628,514 bytes. The TT parasitics are the SS file, since
 one set of RC rules serves every corner (as in sign-off). The top's part
 was not run in this pass, since the top on these views was still being
 built.
+
+6 Both levels, runs R13b and TR2
+================================
+
+The top's views and constraints (``views/views.txt`` and
+``handoff_sdc/sdc.txt`` of the top's build) were built on run TR2's final
+database at commit 5b51c6f, with the partition views that TR2 was laid
+out on, and the collection step (``make handoff-views``) then ran in the
+TR2 checkout at commit 9ccc226, with R13b's partition build beside the
+top's. It ended::
+
+   PASS handoff: 38 views of glu_part, glu_top at 9ccc2261034b (clean), build/handoff/manifest.txt
+
+The manifest lists 19 views of each level: the GDS (the top's 153,173,568
+bytes), LEF abstract, Liberty models at SS, TT and FF, the netlist, the
+parasitics at three corners (TT and FF the SS file, as for the partition),
+the timing models' constraints and the nine constraint files of the modes
+and corners, each with its checksum. Its commit column gives the checkout
+that collected the views, not the commits that built them, which are named
+above. The top is not signed off (record of the top on the signed-off
+partition's views).

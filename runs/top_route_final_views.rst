@@ -254,8 +254,11 @@ following table.
      - 37 slew pins at SS in func (worst ``output27486/A``, 0.449 ns), and
        23 ``scan_out`` ports of the top's own chains without a port buffer
    * - ir
-     - VDD 3.72% and VSS 4.15% in func, the ``tool:`` row's case, tried
-       again as the closing guide asks
+     - VDD 3.72% and VSS 4.15% in func (395.2 mW), the ``tool:`` row's
+       case, tried again; the shift variant (``make signoff-top-shift``'s
+       command, power and IR only) read 3.71% and 4.14% (384.3 mW). The
+       excerpts and drop maps are runs/ir/glu_top_func and glu_top_shift
+       (``make ir-report-top``)
    * - crossings
      - failed on the entry for register port registers that end a chain at
        a ``scan_out`` port, which matches no crossing on TR2's netlist, whose

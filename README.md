@@ -36,7 +36,7 @@ which points to the record of each.
 | Scan chains                                 | at most 300, within 2% | 215 chains of 269 to 271 flops (0.7%) on the final netlists, shift and BIST simulations pass | TR2 with R13b, 2c8c5f7 |
 | Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.34% final (222.6 of 6,664.4 um2) | R13 42568c6, TR2 2c8c5f7 |
 | SLVT share                                  | at most 32% of cells   | partition 4.79% final (2,027 of 42,342 cells), top 16.3% final (6,158 of 37,667) | R13b 5c21c81, TR2 2c8c5f7 |
-| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.398% `func`, 0.090% `shift` (runs/ir/); top 3.72% and 4.15% `func` (a `tool:` row, TR2); own check 0.98% and 1.30% (T9) | R13b d68a582, TR2 2c8c5f7, T9 c1571e5 |
+| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.398% `func`, 0.090% `shift`; top 3.72% and 4.15% `func`, 3.71% and 4.14% `shift` (a `tool:` row, TR2); own check 0.98% and 1.30% (T9); excerpts in runs/ir/ | R13b d68a582, TR2 2c8c5f7, T9 c1571e5 |
 | Flat timing across the hierarchy            | met at SS and FF       | `func` setup -92.3 ps SS, hold -40.3 ps FF; `shift` hold -42.6 ps FF; `capture` hold -67.1 ps SS | TR2 with R13b, 2c8c5f7 |
 
 ## Status
@@ -58,8 +58,8 @@ coverage and mutants; the constraints of both levels in three modes; scan
 stitching with lockup latches; the partition and top flows to GDS and
 timing views; the partition routed and extracted with setup, hold, slew
 and IR met (runs/part_route_seventh.rst, IR excerpts and drop maps in
-runs/ir/); the hand-off target (`make handoff`), run on the partition's final
-database alone (runs/handoff_trial.rst); the project's own checks, each seen to fail on a bad input,
+runs/ir/); the hand-off target (`make handoff`), whose views of both levels were
+collected from R13b and TR2 (runs/handoff_trial.rst); the project's own checks, each seen to fail on a bad input,
 among them the engine scan shift and memory BIST simulations, which pass
 on the final netlists of TR2 and R13b and fail on their bad inputs
 (runs/test_netlist_sims.rst).
