@@ -18,8 +18,9 @@ The partition is signed off (run R13b, commit d68a582) and the block is not.
 Every figure below names the run and commit that made it. The partition's
 figures come from R13b. The top's come from the last routed top (run T9, on
 the views of partition run R8) and from the floorplan of the current top
-(run FP3), because no top has yet been built on R13b's views. Where a figure
-awaits that run, this is said.
+(run FP3). A top has since been built on R13b's views (run TR2, commit
+2c8c5f7), whose figures stand in its run record and are not yet carried
+into these notes; where a figure awaits that, this is said.
 
 1.1 Hand-off views
 ------------------
@@ -162,8 +163,8 @@ copies then stand on the placer's 0.144 um step.
      - 826.776 x 220.860 um
 
 The signed-off partition of run R13b (commit d68a582) has this outline in
-its abstract, so a top on its views takes the origins and die of H3. No top
-on R13b's views has been laid out at this commit.
+its abstract, so a top on its views takes the origins and die of H3, as
+run TR2 does (826.776 x 220.860 um).
 
 3 Pins and abutment
 ===================
@@ -673,9 +674,11 @@ pending items with its figure.
        margin there. Setup is met by 2.1 ps at SS.
    * - Top on R13b's views
      - Every figure of the top in these notes comes from runs on earlier
-       partition views (R8's for T9 and FP3). No top has been built on
-       R13b's views, so no hand-off view, latency, bump map or final die of
-       the top exists at this commit. R13b's outline of 185.22 x 92.61 um
+       partition views (R8's for T9 and FP3). Run TR2 (commit 2c8c5f7) is
+       the top on R13b's views; it routes clean but is not signed off
+       (setup at the core inputs, test-mode hold, clock slew, electrical,
+       one DRC rule and IR open), and its latencies and views are not yet
+       carried into these notes. R13b's outline of 185.22 x 92.61 um
        lies 0.58% below the 185.76 x 92.88 um fixed at RTL freeze, within
        the die area goal (Gather Load Unit Specification, section 8.1), and
        only the top's floorplan stage has placed it (run H3).
