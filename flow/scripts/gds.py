@@ -45,8 +45,8 @@ generate_klayout_tech(
 # Merge
 # -----------------------------------------------------------------------------
 
-# The fake SRAMs ship no layout, so their cells stay empty; the pattern must
-# cover the fakeregfiles too, or the merge stops on them.
+# The fake SRAMs ship no layout, so the merge leaves their cells empty; the
+# pattern must cover the fakeregfiles too, or the merge stops on them.
 partial = os.path.splitext(args.out)[0] + ".partial.gds"
 errors = merge_gds(
     pya_mod=db,
@@ -85,7 +85,52 @@ if missing:
     sys.exit(f"gds: vias {' '.join(missing)} of the DEF are missing, so the LEF paths of the .lyt were not found")
 vias = [name for name in cells if name.startswith("VIA")]
 
-empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
-print(f"gds: {layout.cells()} cells, {len(vias)} via cells, empty: {' '.join(empty) or 'none'}")
+# -----------------------------------------------------------------------------
+# Macro pins
+# -----------------------------------------------------------------------------
 
+# The empty macro cells get their LEF pins as drawn metal and labels. The
+# grid's V4 pads on the macros' M4 supply pins break M4.W.3 without the pin
+# under them, and the top's DRC reads these nested cells as they are streamed.
+tech = db.Technology()
+tech.load(tech_file)
+options = tech.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = []
+layer_map = lefdef.layer_map
+
+lef_layout = db.Layout()
+for lef in args.lef:
+    lef_layout.read(lef, options)
+scale = db.ICplxTrans(lef_layout.dbu / layout.dbu)
+
+# LEF pin layers to drawing, labels as read
+targets = {}
+for index in lef_layout.layer_indexes():
+    info = lef_layout.get_info(index)
+    if info.name.endswith(lefdef.lef_pins_suffix):
+        drawing = db.LayerInfo(info.name[: -len(lefdef.lef_pins_suffix)])
+        if not layer_map.is_mapped(drawing):
+            sys.exit(f"gds: LEF pin layer {drawing.name} is not in the layer map of {tech_file}")
+        drawing = layer_map.mapping(layer_map.logical(drawing))
+        targets[index] = layout.layer(drawing.layer, drawing.datatype)
+    elif info.name.endswith(lefdef.lef_labels_suffix):
+        targets[index] = layout.layer(info.layer, info.datatype)
+
+drawn = []
+for cell in layout.each_cell():
+    if not cell.is_empty():
+        continue
+    source = lef_layout.cell(cell.name)
+    if source is None:
+        sys.exit(f"gds: cell {cell.name} is empty and no LEF has it")
+    for index, target in targets.items():
+        cell.shapes(target).insert(source.shapes(index), scale)
+    if cell.is_empty():
+        sys.exit(f"gds: cell {cell.name} has no LEF pins")
+    drawn.append(cell.name)
+
+print(f"gds: {layout.cells()} cells, {len(vias)} via cells, LEF pins drawn in: {' '.join(sorted(drawn)) or 'none'}")
+
+layout.write(partial)
 os.replace(partial, args.out)
