@@ -122,7 +122,45 @@ $(TOP_BUILD)/stamps/top_reroute: $(TOP_BUILD)/7_eco.odb FORCE
 $(TOP_BUILD)/7_reroute.odb: $(TOP_BUILD)/stamps/top_reroute
 	$(call run_top,reroute)
 
-$(TOP_BUILD)/stamps/top_finish: $(TOP_BUILD)/7_reroute.odb FORCE
+# Flavour swaps that centre each column's boundary window on the routed
+# wires, hold repair in each test mode, and a patch of port buffers, slew and
+# hold cells with its own route
+$(TOP_BUILD)/stamps/top_trim: $(TOP_BUILD)/7_reroute.odb FORCE
+	$(call stamp,$< $(TOP_COMMON) $(PART_VIEWS)/glu_part_FF.lib $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_trim.tcl)
+
+$(TOP_BUILD)/7_trim.odb: $(TOP_BUILD)/stamps/top_trim
+	$(call run_top,trim)
+
+# Test-mode hold, one mode and corner a session: shift_FF, shift_SS,
+# capture_FF, capture_SS in turn
+TEST_HOLD_SDC_shift   := flow/sdc/glu_top_shift.sdc
+TEST_HOLD_SDC_capture := flow/sdc/glu_top_capture.sdc flow/sdc/glu_top_common.sdc
+
+$(TOP_BUILD)/stamps/top_trim_shift_FF: $(TOP_BUILD)/7_trim.odb FORCE
+$(TOP_BUILD)/stamps/top_trim_shift_SS: $(TOP_BUILD)/7_trim_shift_FF.odb FORCE
+$(TOP_BUILD)/stamps/top_trim_capture_FF: $(TOP_BUILD)/7_trim_shift_SS.odb FORCE
+$(TOP_BUILD)/stamps/top_trim_capture_SS: $(TOP_BUILD)/7_trim_capture_FF.odb FORCE
+$(TOP_BUILD)/stamps/top_trim_%: FORCE
+	$(call stamp,$(filter %.odb,$^) $(TOP_COMMON) $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_test_hold.tcl $(TEST_HOLD_SDC_$(firstword $(subst _, ,$*))))
+
+$(TOP_BUILD)/7_trim_%.odb: $(TOP_BUILD)/stamps/top_trim_%
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "openroad top_test_hold $* for glu_top"
+	@start=$$(date +%s); \
+	DESIGN=glu_top BUILD_DIR=$(TOP_BUILD) SETTINGS=$(LAYOUT_SETTINGS) \
+	  MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+	  -log $(TOP_BUILD)/logs/top_test_hold_$*.log $(FLOW_SCRIPTS)/top_test_hold.tcl > $(TOP_BUILD)/logs/top_test_hold_$*.out 2>&1 \
+	  || { grep -v ODB-0227 $(TOP_BUILD)/logs/top_test_hold_$*.out | tail -20; rm -f $@; exit 1; }; \
+	echo "top_test_hold_$* $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/reports/runtime.txt
+
+$(TOP_BUILD)/stamps/top_patch: $(TOP_BUILD)/7_trim_capture_SS.odb FORCE
+	$(call stamp,$< $(TOP_COMMON) $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_patch.tcl)
+
+$(TOP_BUILD)/7_patch.odb: $(TOP_BUILD)/stamps/top_patch
+	$(call run_top,patch)
+
+$(TOP_BUILD)/stamps/top_finish: $(TOP_BUILD)/7_patch.odb FORCE
 	$(call stamp,$< $(TOP_COMMON) $(FLOW_SCRIPTS)/top_finish.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/top_finish
