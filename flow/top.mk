@@ -123,25 +123,19 @@ $(TOP_BUILD)/7_reroute.odb: $(TOP_BUILD)/stamps/top_reroute
 	$(call run_top,reroute)
 
 # Flavour swaps that centre each column's boundary window on the routed
-# wires, hold repair in each test mode, and a patch of port buffers, slew and
-# hold cells with its own route
+# wires, hold repair in shift, and a patch of port buffers, slew and hold
+# cells with its own route
 $(TOP_BUILD)/stamps/top_trim: $(TOP_BUILD)/7_reroute.odb FORCE
 	$(call stamp,$< $(TOP_COMMON) $(PART_VIEWS)/glu_part_FF.lib $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_trim.tcl)
 
 $(TOP_BUILD)/7_trim.odb: $(TOP_BUILD)/stamps/top_trim
 	$(call run_top,trim)
 
-# Test-mode hold, one mode and corner a session: shift_FF, shift_SS,
-# capture_FF, capture_SS in turn
-TEST_HOLD_SDC_shift   := flow/sdc/glu_top_shift.sdc
-TEST_HOLD_SDC_capture := flow/sdc/glu_top_capture.sdc flow/sdc/glu_top_common.sdc
-
+# Shift hold, one corner a session
 $(TOP_BUILD)/stamps/top_trim_shift_FF: $(TOP_BUILD)/7_trim.odb FORCE
 $(TOP_BUILD)/stamps/top_trim_shift_SS: $(TOP_BUILD)/7_trim_shift_FF.odb FORCE
-$(TOP_BUILD)/stamps/top_trim_capture_FF: $(TOP_BUILD)/7_trim_shift_SS.odb FORCE
-$(TOP_BUILD)/stamps/top_trim_capture_SS: $(TOP_BUILD)/7_trim_capture_FF.odb FORCE
 $(TOP_BUILD)/stamps/top_trim_%: FORCE
-	$(call stamp,$(filter %.odb,$^) $(TOP_COMMON) $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_test_hold.tcl $(TEST_HOLD_SDC_$(firstword $(subst _, ,$*))))
+	$(call stamp,$(filter %.odb,$^) $(TOP_COMMON) $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_test_hold.tcl flow/sdc/glu_top_shift.sdc)
 
 $(TOP_BUILD)/7_trim_%.odb: $(TOP_BUILD)/stamps/top_trim_%
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
@@ -154,7 +148,7 @@ $(TOP_BUILD)/7_trim_%.odb: $(TOP_BUILD)/stamps/top_trim_%
 	  || { grep -v ODB-0227 $(TOP_BUILD)/logs/top_test_hold_$*.out | tail -20; rm -f $@; exit 1; }; \
 	echo "top_test_hold_$* $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/reports/runtime.txt
 
-$(TOP_BUILD)/stamps/top_patch: $(TOP_BUILD)/7_trim_capture_SS.odb FORCE
+$(TOP_BUILD)/stamps/top_patch: $(TOP_BUILD)/7_trim_shift_SS.odb FORCE
 	$(call stamp,$< $(TOP_COMMON) $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_patch.tcl)
 
 $(TOP_BUILD)/7_patch.odb: $(TOP_BUILD)/stamps/top_patch

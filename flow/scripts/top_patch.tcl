@@ -10,7 +10,7 @@ source flow/scripts/top_trim_common.tcl
 set corners {SS FF}
 load_top_corners $corners
 
-read_db $build/7_trim_capture_SS.odb
+read_db $build/7_trim_shift_SS.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 define_process_corner -ext_model_index 0 X
@@ -98,7 +98,7 @@ repair_hold_cells $eco_hold_margin
 # Placement
 # -----------------------------------------------------------------------------
 
-# The test-mode hold stages took the fill out.
+# The shift hold stages took the fill out.
 remove_fill $block
 set moved [legalize_changed $block $snapshot]
 puts "patch cells placed: $moved"
@@ -111,12 +111,12 @@ check_supplies
 # Incremental route
 # -----------------------------------------------------------------------------
 
-# The nets of this stage and of the test-mode hold stages
+# The nets of this stage and of the shift hold stages
 set rerouted [dict create]
 foreach net [changed_nets $block $snapshot] {
   dict set rerouted [$net getName] $net
 }
-foreach step {shift_FF shift_SS capture_FF capture_SS} {
+foreach step {shift_FF shift_SS} {
   set channel [open $reports/trim_${step}_nets.txt]
   foreach name [split [string trim [read $channel]] \n] {
     if {$name eq ""} continue

@@ -7,15 +7,18 @@ source flow/scripts/backend.tcl
 source flow/scripts/eco_common.tcl
 source flow/scripts/top_trim_common.tcl
 
-# MODE is shift or capture, CORNER SS or FF. The flow's constraints time the
-# register port's crossings as asynchronous, while in the test modes both
-# sides are clocked by one phase, so their hold is repaired here with the
-# mode's own file. The test-mode files read the partitions' clock arrivals
-# and the view's insertion as they are read, which mixes corners when two
-# are loaded, so each session holds one corner.
+# MODE is shift, CORNER SS or FF. The flow's constraints time the register
+# port's crossings as asynchronous, while in shift both sides are clocked by
+# one phase, so their hold is repaired here with the mode's own file. That
+# file reads the partitions' clock arrivals and the view's insertion as it is
+# read, which mixes corners when two are loaded, so each session holds one
+# corner. Capture is not repaired here: OpenSTA passes no edge through the
+# kit's clock gates with their enable held at 1, so a flow session leaves it
+# untimed (sign-off times it). Its hold misses on run TR2 were the shift
+# mode's, at the same register port endpoints.
 set mode   $::env(MODE)
 set corner $::env(CORNER)
-set order  {shift_FF shift_SS capture_FF capture_SS}
+set order  {shift_FF shift_SS}
 set step   [lsearch $order ${mode}_$corner]
 if {$step < 0} {
   error "MODE $mode and CORNER $corner name no test-mode hold step"
