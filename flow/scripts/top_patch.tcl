@@ -39,7 +39,9 @@ proc unbuffered {name} {
   if {![string match scan_out* $name]} { return 0 }
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   set iterms [$net getITerms]
-  return [expr {[llength $iterms] != 1 || ![string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]}]
+  if {[llength $iterms] != 1} { return 1 }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  return [expr {![string match BUF* [$master getName]]}]
 }
 set scan_buffers [insert_port_buffers {name} {unbuffered $name}]
 puts "scan_out port buffers: $scan_buffers"
