@@ -110,7 +110,7 @@ connect_supplies
 check_supplies
 
 # -----------------------------------------------------------------------------
-# Incremental route
+# Route
 # -----------------------------------------------------------------------------
 
 # The nets of this stage and of the shift hold stages
@@ -137,24 +137,31 @@ set_global_routing_layer_adjustment $route_global_layer 1.0
 global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $reports/patch_congestion.rpt
 
+# Every signal wire goes and the die is routed again in detail from the
+# guides, which hold this global route of the changed nets and the route
+# stage's of the others. An incremental route of the changed nets alone
+# stopped on DRT-1231 at scan enable pins of unchanged flops in every try
+# (fill_data[1831]_reg/SE, then fill_data[409]_reg/SE) and left 1,461
+# markers after two iterations, as TR2's eco route had left 5,643, while
+# the reroute stage's full route of TR2 ended clean.
 set top_layer [lindex $route_layers 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set patch_route [route_eco $block $snapshot $rerouted $reports/patch_drc.rpt $eco_route_iterations]
-
-# Where the incremental route leaves markers, every signal wire goes and the
-# die is routed again in detail from its guides, as in the reroute stage.
-set markers [dict get $patch_route markers]
-set full_route 0
-if {$markers > 0} {
-  foreach net [signal_nets $block] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  file delete $reports/patch_drc.rpt
-  detailed_route -output_drc $reports/patch_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $route_iterations -verbose 1
-  set markers [count_markers $reports/patch_drc.rpt]
-  set full_route 1
+set unguided {}
+foreach net [signal_nets $block] {
+  if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
 }
+if {[llength $unguided]} {
+  error "[llength $unguided] nets have no guides, first: [lrange $unguided 0 4]"
+}
+foreach net [signal_nets $block] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set route_start [clock seconds]
+file delete $reports/patch_drc.rpt
+detailed_route -output_drc $reports/patch_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $route_iterations -verbose 1
+set markers [count_markers $reports/patch_drc.rpt]
+set route_seconds [expr {[clock seconds] - $route_start}]
 check_antennas -report_file $reports/patch_antenna.rpt
 
 # -----------------------------------------------------------------------------
@@ -177,8 +184,7 @@ lassign [hold_cell_area] cell_area hold_area hold_total
 set channel [open $reports/patch.txt w]
 foreach {item value} [list markers_before $markers_before scan_port_buffers $scan_buffers \
     clock_leaf_buffers $leaf_buffers cells_placed $moved rerouted_nets [llength $rerouted] \
-    incremental_markers [dict get $patch_route markers] full_route $full_route markers $markers \
-    route_seconds [dict get $patch_route seconds] trunk_swaps $trunk_moves \
+    markers $markers route_seconds $route_seconds trunk_swaps $trunk_moves \
     cells_faster $swaps_faster cells_slower $swaps_slower slvt_cells [slvt_count] \
     cells [cell_count] hold_cells $hold_total \
     hold_area_pct [format %.2f [expr {100.0 * $hold_area / $cell_area}]]] {
