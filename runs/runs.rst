@@ -43,10 +43,10 @@ run R6 in the partition second route record, runs R7 to R7h in the
 partition third route record, run R8 in the partition fourth route record, runs E9 to E10a in the
 comparator array record, run R9 in the partition fifth route record, runs R10a, E11, E12, R11, R12 and R12b in the partition sixth route record, runs R13 and R13b in the partition seventh route record,
 runs T1 to T9, L1, L2 and G1 in the top level first pass record, runs FP1
-to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, and run TR2 in the record of the top on the signed-off partition's views. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
+to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, run TR2 in the record of the top on the signed-off partition's views, and runs R13c and TR3 in the record of the top boundary trim. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
-R6, R7h, R8, R13, T9, TR1 and TR2 have finished detailed routing, R13 and TR2 with no marker left. The DRC column
+R6, R7h, R8, R13, T9, TR1, TR2 and TR3 have finished detailed routing, R13, TR2 and TR3 with no marker left. The DRC column
 gives the detailed router's markers where it ran. Area is the standard cell
 area without macros, partitions, taps and fill, in um2, read from the final
 database; earlier runs' areas were not kept.
@@ -515,6 +515,16 @@ database; earlier runs' areas were not kept.
      - 42,342
      - 6,108.3
      - R13's eco database through the swap stage with the port register clock balance at commit 5c21c81 (gate ``_53504_`` R to SL); port register skew 43.9 ps SS, 42.3 ps TT, 42.9 ps FF; recorded sign-off at d68a582 SIGNOFF PASS
+   * - R13c
+     - partition, R13b restreamed
+     - +2.1
+     - 0.0
+     - as R13b (sign-off +0.9 FF)
+     - 0
+     - as R13
+     - 42,342
+     - 6,108.3
+     - R13b's final DEF streamed again at commit def3ac1, which draws the fake SRAM cells' LEF pins; no stage rerun; recorded sign-off at def3ac1 SIGNOFF PASS, 28 checks; record of the top boundary trim, section 6
    * - TR1
      - top, routed, on early partition views
      - -114.4 extracted
@@ -535,6 +545,16 @@ database; earlier runs' areas were not kept.
      - 37,667
      - 6,664.4
      - commits 1a923ba to 2c8c5f7 at 10 threads; sign-off (not recorded) FAIL on stale pending rows, open in slack, clocks (clock slew), electrical, IR and DRC (M4.W.3)
+   * - TR3
+     - top, TR2 trimmed, patched and rerouted, extracted (sign-off), on R13b's views
+     - +1.7 flow; met in func (sign-off)
+     - 0.0
+     - func met; -9.1 FF in shift, -25.9 SS in capture
+     - 0
+     - 0 after the patch stage's full detailed route (seven iterations)
+     - 38,016
+     - 6,700.9
+     - commits 7080ec5 to d3c6475 at 8 threads from TR2's reroute database; top multiplexer to SLVT, 22 trunk swaps, 53 shift hold cells, 23 scan_out buffers, 8 clock leaf buffers; sign-off (not recorded) open in test-mode hold, 3 slew pins and IR; record of the top boundary trim
    * - T9
      - top, routed and extracted
      - -758.5

@@ -11,6 +11,8 @@ scan capture modes.
 
 ![Partition final layout, run R13b, commit 5c21c81: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r13b.png)
 
+![Top final layout, run TR3, commit d3c6475, M2 to M7](runs/glu_top_final_tr3.png)
+
 ## Targets and results
 
 Each figure names its run and commit. The runs are listed in runs/runs.rst,
@@ -29,27 +31,30 @@ which points to the record of each.
 | Partition detailed route                    | no violation           | 0 after the route stage's eight iterations; sign-off routing, DRC (38 of 190 windows) and LVS pass after the eco, whose own route left 564 router markers on nets with the clock tree's spacing rule | R13, 42568c6 |
 | Partition setup and hold, routed, extracted | met at SS and FF       | setup +2.1 ps SS, hold +0.9 ps FF (sign-off, all modes) | R13b, d68a582 |
 | Partition port register skew                | at most 55.6 ps        | 43.9 ps SS, 42.3 ps TT, 42.9 ps FF         | R13b, d68a582 |
-| Partition sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 28 checks (recorded run)     | R13b, d68a582 |
+| Partition sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 28 checks (recorded runs), the GDS restreamed with the fake SRAMs' LEF pins in R13c | R13b d68a582, R13c def3ac1 |
 | Top channels and congestion                 | at most 12 um, no overflow | 11.664 um and 11.880 um; overflow 0 at global route (centre region, R8's views) | FP3, af54687 |
-| Top detailed route                          | no violation           | 0 after the route stage's seven iterations and after the reroute stage's eight; sign-off routing and LVS pass, DRC open in one rule (M4.W.3, 734 markers in 382 of 1,909 windows) | TR2, 2c8c5f7 |
-| Top setup and hold, routed, extracted       | met at SS and FF       | `func` setup -92.6 ps SS (core inputs into the partitions), hold met; `shift` and `capture` hold -42.6 ps FF (register port synchronizer) | TR2, 2c8c5f7 |
+| Top detailed route                          | no violation           | 0 after the patch stage's full detailed route (seven iterations); sign-off routing and LVS pass; DRC open in one rule (M4.S.2, 194 markers in the sample, TR2's M4.W.3 clear) | TR3, d3c6475 |
+| Top setup and hold, routed, extracted       | met at SS and FF       | `func` setup and hold met at SS, TT and FF (TR2 setup -92.6 ps); `shift` hold -9.1 ps FF and `capture` hold -25.9 ps SS at the register port | TR3, d3c6475 |
 | Scan chains                                 | at most 300, within 2% | 215 chains of 269 to 271 flops (0.7%) on the final netlists, shift and BIST simulations pass | TR2 with R13b, 2c8c5f7 |
-| Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.34% final (222.6 of 6,664.4 um2) | R13 42568c6, TR2 2c8c5f7 |
-| SLVT share                                  | at most 32% of cells   | partition 4.79% final (2,027 of 42,342 cells), top 16.3% final (6,158 of 37,667) | R13b 5c21c81, TR2 2c8c5f7 |
-| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.398% `func`, 0.090% `shift`; top 3.72% and 4.15% `func`, 3.71% and 4.14% `shift` (a `tool:` row, TR2); own check 0.98% and 1.30% (T9); excerpts in runs/ir/ | R13b d68a582, TR2 2c8c5f7, T9 c1571e5 |
-| Flat timing across the hierarchy            | met at SS and FF       | `func` setup -92.3 ps SS, hold -40.3 ps FF; `shift` hold -42.6 ps FF; `capture` hold -67.1 ps SS | TR2 with R13b, 2c8c5f7 |
+| Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.52% final (235.9 of 6,700.9 um2) | R13 42568c6, TR3 d3c6475 |
+| SLVT share                                  | at most 32% of cells   | partition 4.79% final (2,027 of 42,342 cells), top 5.1% final (1,932 of 38,016, fill and decap not counted) | R13b 5c21c81, TR3 d3c6475 |
+| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.398% `func`, 0.090% `shift`; top 3.72% and 4.15% `func` (TR3 as TR2), 3.71% and 4.14% `shift` (TR2), a miss in fact as well (section 9 of the TR3 record); excerpts in runs/ir/ | R13b d68a582, TR3 d3c6475, TR2 2c8c5f7 |
+| Flat timing across the hierarchy            | met at SS and FF       | `func` setup -17.8 ps SS, hold -11.9 ps FF; `shift` hold -15.6 ps FF; `capture` hold -48.8 ps SS (TR2 -92.3, -40.3, -42.6, -67.1) | TR3 with R13b, d3c6475 |
 
 ## Status
 
-The partition `glu_part` is signed off: its recorded sign-off run (R13b,
-commit d68a582) ends SIGNOFF PASS with 28 checks passing, among them
+The partition `glu_part` is signed off: its recorded sign-off runs (R13b,
+commit d68a582, and R13c, commit def3ac1, on the GDS restreamed with the
+fake SRAMs' pins) end SIGNOFF PASS with 28 checks passing, among them
 routing, DRC, LVS, slack in all three modes, clocks, electrical and IR. The
-top `glu_top`, and so the engine, is **not signed off**. Its run on the
-signed-off partition's views (TR2, commit 2c8c5f7) routes clean and passes
-sign-off's routing, LVS, crossings, levels, power and gate-level checks,
-with setup, hold in the test modes, clock slew, electrical, one DRC rule
-and IR open (runs/top_route_final_views.rst). Each open item stands in
-`signoff/pending` with its best figure and cause.
+top `glu_top`, and so the engine, is **not signed off**. Its run TR3
+(commit d3c6475, runs/top_trim_tr3.rst) continues TR2 on R13b's views with
+a boundary clock trim, shift hold repair and a patch with its own full
+detailed route. Sign-off (two runs of its own, not recorded) passes
+routing, LVS, power, gate-level, crossings and timing in `func` at every
+corner; hold in `shift` and `capture` at the register port, three slew
+pins, one DRC rule (M4.S.2) and IR stay open, and its clocks, exceptions, constrained, sdc and levels checks had not finished when this was written. Each open item stands in `signoff/pending`
+with its best figure and cause.
 
 Done: the specification, interface and review documents; the protocol and
 reference models; the full RTL of both levels, frozen at commit 13ab9d1
@@ -62,27 +67,38 @@ runs/ir/); the hand-off target (`make handoff`), whose views of both levels were
 collected from R13b and TR2 (runs/handoff_trial.rst); the project's own checks, each seen to fail on a bad input,
 among them the engine scan shift and memory BIST simulations, which pass
 on the final netlists of TR2 and R13b and fail on their bad inputs
-(runs/test_netlist_sims.rst).
+(runs/test_netlist_sims.rst), and pass on those of TR3 and R13b.
 
 Open:
 
 - Partition: hold is met by 0.9 ps at FF on one scan hop (run R13b), which
   leaves almost no margin for flat timing. The partition's eco route stops
   on DRT-1231 and falls back to a full route that leaves 564 router
-  markers, which sign-off passes; the retry on the named pins' nets
-  (commit 1a923ba) has not run on the partition.
-- Top slack: the core inputs into the partitions miss setup by 92.6 ps at
-  SS, since the top's registers are clocked 308 to 369 ps after the
-  partitions' clock pins and the input delay counts from them; hold in
-  shift and capture misses by 42.6 ps at the register port's synchronizer.
-- Top clocks, electrical and DRC: clock slew 102.8 ps at TT at one clock
-  gate, 37 slew pins and 23 unbuffered `scan_out` ports, and 734 M4.W.3
-  markers (run TR2). The trunks spread 62.7 ps at SS once routed.
-- Top IR drop: a `tool:` row, with the own check `make check-ir-top`
-  standing in; the partition's M6 drop between the top's M7 landings reads
-  1.08% and 1.09% against 0.6% (`make check-ir-landings`).
-- Flat timing fails on TR2 with R13b: func setup -92.3 ps at SS and hold
-  -40.3 ps at FF, shift hold -42.6 ps at FF, capture hold -67.1 ps at SS.
+  markers, which sign-off passes. The DRT-1231 retry of commit 1a923ba
+  changed the eco stage after R13b was built, so `make part-final` from a
+  later checkout routes the eco's nets differently from R13b, and that
+  build has not been run or signed off.
+- Top slack (TR3): hold in `shift` misses by 9.1 ps at FF at the register
+  port crossings after the patch stage's full route, and in `capture` by
+  25.9 ps at SS from the `reg_wdata` ports, a mode that the flow does not
+  time. The core-input windows into the partitions are a few ps wide
+  (column 2 at -0.7 ps setup and 0.0 ps hold, as the flow reads them).
+- Top electrical: three slew pins after the full route (worst 0.369 ns).
+- Top IR drop: 3.72% and 4.15% against 1.8%. The solver feeds each
+  partition at its centre, and a study with the partition's own load map
+  reads 2.37% and 2.26% at the top's landings, so the top misses its share
+  in fact. The own check `make check-ir-top` reads low for the same reason
+  and no longer stands in. The partition's M6 drop between the top's M7
+  landings reads 1.08% and 1.09% against 0.6% (`make check-ir-landings`).
+- The partition timing views give each output the late clock-to-output
+  path and their input hold checks no partition derate, so the top's
+  sign-off reads hold across the boundary up to 58 ps better than flat
+  timing (TR2). An early view per corner is not yet built by the flow.
+- Flat timing fails on TR3 with R13b: func setup -17.8 ps at SS and hold
+  -11.9 ps at FF at column 2's core ports, shift hold -15.6 ps at FF,
+  capture hold -48.8 ps at SS at the `reg_wdata` ports.
+- The release run from a clean clone and `signoff run --release` have not
+  been made, and no release is named.
 - Three partition mutants and one top mutant survive within the bars.
 - The SRAM simulation models under `sim/macros/` set no timescale, so a
   simulation that compiles them after a file without one counts their
