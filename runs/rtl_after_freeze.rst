@@ -172,3 +172,51 @@ new width. No logic changes.
 
 The top has not been rebuilt with 23 chains, so the chain check on the
 engine's netlists is still to be made.
+
+4 Miss table grant into the last free entry
+===========================================
+
+The miss table's arbiter may grant a miss only while a free entry is certain
+to be left for it when it reaches the compare stage. The flop
+``grant_allowed`` was loaded with ``free_count > compare_valid + 1``, where
+the constant stood for a grant in the current cycle whether one was made or
+not. With one free entry and an empty compare stage the test read 1 > 1, so
+after the table had been full, the first entry freed let no waiting miss in
+until a second entry was freed, and then two misses went at once (Gather Load
+Unit Specification, section 3.1; Gather Load Unit Interface, section 6.1,
+miss table full). The constant is now the cycle's grant, ``grant_any``:
+``free_count`` counts the entries free at the start of the cycle, the compare
+stage and this cycle's grant each take at most one before the next grant
+reaches the compare stage, so that grant still finds a free entry.
+
+The top testbench's ``table_full`` run now goes on to a refill case: every
+core sends one warp over 16 lines that no partition holds (even cores in sets
+0 to 15, odd cores in sets 16 to 31), the memory holds every fill until all
+32 entries are issued and 40 cycles pass with no request, then returns both
+beats of the oldest id alone. One request must follow within 24 cycles, and
+no second within the next 60; then a second id is freed with the same test.
+The fault entry ``miss_table_last_entry`` of the top's sign-off configuration
+plants the old constant, and the bench must fail on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - Result
+   * - ``+test=table_refill`` on the old RTL (Verilator, the bench's files)
+     - BENCH FAIL: no request within 24 cycles after the first entry was
+       freed, none in the next 60, and two after the second was freed
+   * - the same on the new RTL
+     - BENCH PASS: one request 8 cycles after each freed entry
+   * - ``make bench-top THREADS=3``
+     - 17 of 17 items, hit latency 9 cycles, miss issue 1 cycle, bench
+       cycles 3,529 (as before)
+   * - ``signoff run signoff/glu_top.toml --only faults``
+     - pass: ``miss_table_last_entry`` caught by ``test=table_full``
+   * - ``bash scripts/reset_xcheck.sh glu_top``
+     - pass, 19 outputs, 11,034 checks
+
+No formal proof of the rule was made. The benches' check that no
+``mem_req_id`` is reused while its fill is outstanding, in every run, is
+what would see a grant that found the table full.

@@ -125,6 +125,17 @@ text   = ["ADDR_DROPS:  cfg_rdata <=", "default:     cfg_rdata <="]
 reason = "the top's register port reads only the STATUS and HITS registers of a partition, so the DROPS and CONTROL reads are reached only from the partition's own testbench, which covers them"
 
 # -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# The miss table's arbiter counting a grant in every cycle, so that one freed
+# entry of a full table lets no waiting miss in; the bench's table_full run
+# frees one entry at a time and expects one request for each
+[[fault]]
+patch = "tests/faults/miss_table_last_entry.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 

@@ -113,9 +113,9 @@ module glu_miss_table
   // ---------------------------------------------------------------------------
 
   // A miss is granted only while a free entry is certain to be left for it.
-  // The test is made a cycle early from flops, counting both the miss in the
-  // compare stage and one granted in that cycle, so the compare stage never
-  // stalls and the arbiter does not wait for the compare result.
+  // The test is made a cycle early, counting the miss in the compare stage
+  // and the grant made in that cycle, so the compare stage never stalls and
+  // the arbiter does not wait for the compare result.
   logic                    grant_allowed;
   logic [PARTS-1:0]        grant_requests;
   logic [PARTS-1:0]        grant_masked;
@@ -157,7 +157,7 @@ module glu_miss_table
       compare_valid <= 1'b0;
       grant_allowed <= 1'b0;
     end else begin
-      grant_allowed <= (free_count > COUNT_W'(compare_valid) + COUNT_W'(1));
+      grant_allowed <= (free_count > COUNT_W'(compare_valid) + COUNT_W'(grant_any));
       compare_valid <= grant_any;
       if (grant_any)
         priority_mask <= ~((grant << 1) - 1'b1);

@@ -399,6 +399,7 @@ module glu_top_tb;
   int          fill_gap_max    = 6;
   logic        fill_hold       = 1'b0;
   logic        fill_hold_beat1 = 1'b0;
+  int          fill_release_id = -1;    // while fill_hold, the one id whose beats go
   logic              slow_line_valid = 1'b0;
   logic [LINE_W-1:0] slow_line       = '0;
   int          slow_beat0      = 0;
@@ -773,14 +774,14 @@ module glu_top_tb;
     end
     if (inject_q.size() > 0 && try_inject())
       return;
-    if (fill_hold)
+    if (fill_hold && fill_release_id < 0)
       return;
 
     best     = -1;
     best_due = 0;
     /* verilator unroll_disable */
     for (int id = 0; id < MT_ENTRIES; id++) begin
-      if (out_valid[id] && !(out_sent0[id] && fill_hold_beat1)) begin
+      if (out_valid[id] && !(out_sent0[id] && fill_hold_beat1) && (!fill_hold || id == fill_release_id)) begin
         due = out_sent0[id] ? out_due1[id] : out_due0[id];
         if (due <= cycle && (best < 0 || due < best_due)) begin
           best     = id;
@@ -1167,6 +1168,20 @@ module glu_top_tb;
     send_q[p].push_back(warp);
   endfunction
 
+  // A warp in slot `slot`, its lanes in groups of `group` on lines `step` apart
+  // from `first`, each lane on word i % 8 of its line
+  function automatic warp_t step_warp(int slot, logic [LINE_W-1:0] first, int step, int group);
+    /* verilator no_inline_task */
+    warp_t warp;
+    warp.slot  = SLOT_W'(slot);
+    warp.mask  = '1;
+    warp.probe = 1'b0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < LANES; i++)
+      warp.addr[32*i +: 32] = lane_address(first + LINE_W'(step * (i / group)), i % 8, 0);
+    return warp;
+  endfunction
+
   function automatic warp_t line_warp(logic [LINE_W-1:0] line, int pattern, int slot);
     /* verilator no_inline_task */
     warp_t warp;
@@ -1542,15 +1557,8 @@ module glu_top_tb;
     burst_on      = 1'b1;
     @(posedge clk);
     /* verilator unroll_disable */
-    for (int p = 0; p < PARTS; p++) begin
-      warp.slot  = SLOT_W'(p);
-      warp.mask  = '1;
-      warp.probe = 1'b0;
-      /* verilator unroll_disable */
-      for (int i = 0; i < LANES; i++)
-        warp.addr[32*i +: 32] = lane_address(LINE_W'(32'h0030000 + 64 * p + 9 * (i / 4)), i % 8, 0);
-      send_warp(p, warp);
-    end
+    for (int p = 0; p < PARTS; p++)
+      send_warp(p, step_warp(p, LINE_W'(32'h0030000 + 64 * p), 9, 4));
     wait_idle();
     burst_on = 1'b0;
     distinct = 1'b1;
@@ -1764,6 +1772,90 @@ module glu_top_tb;
     fill_hold = 1'b0;
     wait_idle();
     reg_expect(REG_TABLE, 32'h0000_013F, 32'h0, "table after drain");
+  endtask
+
+  // The oldest outstanding id, or -1
+  function automatic int oldest_outstanding();
+    int          oldest;
+    int unsigned oldest_at;
+    oldest    = -1;
+    oldest_at = 0;
+    /* verilator unroll_disable */
+    for (int id = 0; id < MT_ENTRIES; id++)
+      if (out_valid[id] && (oldest < 0 || out_accept[id] < oldest_at)) begin
+        oldest    = id;
+        oldest_at = out_accept[id];
+      end
+    return oldest;
+  endfunction
+
+  // With the table full and misses waiting in every partition, each entry
+  // freed lets exactly one waiting miss in, and its request follows within a
+  // few cycles (Specification 3.1, Interface 6.1, Miss table full)
+  localparam int REFILL_WINDOW = 24;
+  localparam int REFILL_QUIET  = 60;
+
+  task automatic test_table_refill();
+    logic [31:0] value;
+    int          settled;
+    int          requests_before;
+    int          id;
+    int          waited;
+    wait_drain();
+    fill_hold     = 1'b1;
+    mem_ready_pct = 100;
+
+    // Every core one warp over 16 lines that no partition holds, even cores
+    // in sets 0 to 15 and odd cores in sets 16 to 31: 128 misses
+    @(posedge clk);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      send_warp(p, step_warp(p, LINE_W'(32'h0090000 + 32'h100 * p + 16 * (p % 2)), 1, 1));
+
+    // 32 requests, then none while every entry is outstanding
+    settled = 0;
+    waited  = 0;
+    while (settled < 40 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+      settled = (outstanding == MT_ENTRIES) ? settled + 1 : 0;
+      if (outstanding == MT_ENTRIES && mem_req_valid)
+        fail("mem_req_valid high with all 32 table entries issued");
+    end
+    if (outstanding != MT_ENTRIES)
+      fail($sformatf("table refill: %0d requests outstanding after the burst, expected %0d", outstanding, MT_ENTRIES));
+    reg_read(REG_TABLE, value);
+    if (value[5:0] != 6'(MT_ENTRIES))
+      fail($sformatf("table refill: TABLE reads %0d entries in use with the table full", value[5:0]));
+
+    // Free one entry at a time: exactly one new request follows each
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      id              = oldest_outstanding();
+      fill_release_id = id;
+      while (out_valid[id])
+        @(posedge clk);
+      fill_release_id = -1;
+      requests_before = mem_requests;
+      waited          = 0;
+      while (mem_requests == requests_before && waited < REFILL_WINDOW) begin
+        @(posedge clk);
+        waited++;
+      end
+      note($sformatf("table refill: entry %0d freed, next request after %0d cycles", id,
+                     mem_requests == requests_before ? -1 : waited));
+      if (mem_requests == requests_before)
+        fail($sformatf("table refill: no memory request within %0d cycles after entry %0d was freed (freed entry %0d of 2)",
+                       REFILL_WINDOW, id, round + 1));
+      cycles(REFILL_QUIET);
+      if (mem_requests - requests_before != 1)
+        fail($sformatf("table refill: %0d memory requests after one entry was freed, expected 1 (freed entry %0d of 2)",
+                       mem_requests - requests_before, round + 1));
+    end
+
+    fill_hold = 1'b0;
+    wait_idle();
+    reg_expect(REG_TABLE, 32'h0000_013F, 32'h0, "TABLE after the refill drain");
   endtask
 
   task automatic test_core_reset();
@@ -2582,7 +2674,8 @@ module glu_top_tb;
       "hit_latency":  test_hit_latency();
       "miss_burst":   test_miss_burst();
       "backpressure": test_backpressure();
-      "table_full":   test_table_full();
+      "table_full":   begin test_table_full(); test_table_refill(); end
+      "table_refill": test_table_refill();
       "core_reset":   test_core_reset();
       "reg_reset":    test_reg_reset();
       "reset_sweep":  test_reset_sweep();
