@@ -216,4 +216,28 @@ selftest-bist:
 
 # Those that need no top database or parasitics, for continuous
 # integration. The floorplan and flat timing self-tests run with checks.
-selftests: selftest-cells selftest-chains selftest-shift selftest-shift-bad
+selftests: selftest-cells selftest-chains selftest-shift selftest-shift-bad selftest-drc-rules
+
+# -----------------------------------------------------------------------------
+# Chosen DRC rules over a whole die
+# -----------------------------------------------------------------------------
+
+# Sign-off runs the flow's deck on a sample of windows; these run a few of its
+# rules on every window, to trace what the sample found. The macro rules are
+# those of the streamed macro pins: the via pads on their supply pins
+# (M4.W.3) and the signal pins facing the ends of their supply strips
+# (M4.S.2).
+DRC_RULES ?= M4.S.2 M4.W.3
+
+.PHONY: check-drc-rules-part check-drc-rules-top selftest-drc-rules
+
+check-drc-rules-part: build/glu_part/final.gds
+	$(PYTHON) scripts/drc_rules.py --gds $< --rules $(DRC_RULES) \
+	  --work $(CHECKS_DIR)/drc_rules_part --threads $(CHECK_THREADS) | tee $(CHECKS_DIR)/drc_rules_part.txt
+
+check-drc-rules-top: $(TOP_BUILD)/final.gds
+	$(PYTHON) scripts/drc_rules.py --gds $< --rules $(DRC_RULES) \
+	  --work $(CHECKS_DIR)/drc_rules_top --threads $(CHECK_THREADS) | tee $(CHECKS_DIR)/drc_rules_top.txt
+
+selftest-drc-rules:
+	bash scripts/selftest.sh drc_rules

@@ -7,6 +7,7 @@
 #        scripts/selftest.sh flat TOP_V PART_V TOP_SPEF PART_SPEF
 #        scripts/selftest.sh ir TOP_ODB TOP_REPORT
 #        scripts/selftest.sh bumps TOP_PDN_ODB
+#        scripts/selftest.sh drc_rules
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -175,6 +176,37 @@ case "${1:-}" in
       echo "SELFTEST $label: failed, but not on flat_clocks_SS_shift and the gate guard"
       grep -E '^(FAIL|Error)' <<<"$output" | head -5
       status=1
+    fi
+    ;;
+
+  drc_rules)
+    # Two M4 boxes 24 nm apart in x, then 48 nm apart: M4.S.2 asks 40 nm
+    for gap in 24 48; do
+      "$PYTHON_EXE" - "$work/drc_rules_$gap.gds" "$gap" <<'PY' || { echo "SELFTEST drc_rules: no test GDS"; exit 1; }
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("drc_rules_case")
+m4 = layout.layer(40, 0)
+gap = int(sys.argv[2])
+top.shapes(m4).insert(db.Box(0, 0, 1000, 72))
+top.shapes(m4).insert(db.Box(1000 + gap, 0, 2000 + gap, 72))
+layout.write(sys.argv[1])
+PY
+    done
+    rules() {
+      "$python" scripts/drc_rules.py --gds "$1" --rules M4.S.2 --work "$work/drc_rules_$2" --threads 1
+    }
+    must_pass "drc_rules, M4 boxes 48 nm apart" rules "$work/drc_rules_48.gds" 48
+    must_fail "drc_rules, M4 boxes 24 nm apart" rule/M4.S.2 rules "$work/drc_rules_24.gds" 24
+    if output=$("$python" scripts/drc_rules.py --gds "$work/drc_rules_48.gds" --rules M4.S.99 \
+                  --work "$work/drc_rules_unknown" --threads 1 2>&1); then
+      echo "SELFTEST drc_rules with a rule that the deck lacks: the check passed"
+      status=1
+    else
+      echo "SELFTEST drc_rules with a rule that the deck lacks: fails as expected"
+      grep -m 1 '^ERROR' <<<"$output"
     fi
     ;;
 

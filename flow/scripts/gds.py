@@ -92,44 +92,113 @@ vias = [name for name in cells if name.startswith("VIA")]
 # The empty macro cells get their LEF pins as drawn metal and labels. The
 # grid's V4 pads on the macros' M4 supply pins break M4.W.3 without the pin
 # under them, and the top's DRC reads these nested cells as they are streamed.
+#
+# The kit's LEF puts some signal pins of fakeram_256x64 24 nm from the end of
+# a VDD or VSS strip, under M4.S.2 (horizontal spacing, 40 nm, in the flow's
+# KLayout deck). Each supply shape is cut back in x to that spacing from every
+# signal pin that it faces; the signal pins, which the router reaches, are
+# drawn as the LEF gives them. A supply shape that would need a cut in y, or
+# that touches a signal pin, stops the stream.
+SUPPLY_CLEARANCE = {"M4": 40}   # nm, x spacing from signal pins facing in y
+SUPPLY_Y_CLEARANCE = {"M4": 24}  # nm, M4.S.1; a supply shape this close in y stops the stream
+
 tech = db.Technology()
 tech.load(tech_file)
 options = tech.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = []
+lefdef.produce_pin_names = True
+lefdef.pin_property_name = "pin"
 layer_map = lefdef.layer_map
 
 lef_layout = db.Layout()
+supplies = {}
 for lef in args.lef:
     lef_layout.read(lef, options)
+    with open(lef) as handle:
+        text = handle.read()
+    for macro, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.MULTILINE | re.DOTALL):
+        supplies[macro] = set(re.findall(r"^\s*PIN\s+(\S+)\s.*?USE\s+(?:POWER|GROUND)\b.*?^\s*END\s+\1\b",
+                                         body, re.MULTILINE | re.DOTALL))
 scale = db.ICplxTrans(lef_layout.dbu / layout.dbu)
+nm = round(0.001 / lef_layout.dbu)
 
 # LEF pin layers to drawing, labels as read
 targets = {}
+pin_layers = {}
 for index in lef_layout.layer_indexes():
     info = lef_layout.get_info(index)
     if info.name.endswith(lefdef.lef_pins_suffix):
         drawing = db.LayerInfo(info.name[: -len(lefdef.lef_pins_suffix)])
         if not layer_map.is_mapped(drawing):
             sys.exit(f"gds: LEF pin layer {drawing.name} is not in the layer map of {tech_file}")
+        pin_layers[index] = drawing.name
         drawing = layer_map.mapping(layer_map.logical(drawing))
         targets[index] = layout.layer(drawing.layer, drawing.datatype)
     elif info.name.endswith(lefdef.lef_labels_suffix):
         targets[index] = layout.layer(info.layer, info.datatype)
 
+
+def cut_supply(box, signals, clearance, y_clearance, where):
+    """The supply box cut back in x to the clearance from each signal box that
+    it overlaps in y."""
+    left, right = box.left, box.right
+    for pin in signals:
+        y_overlap = min(box.top, pin.top) - max(box.bottom, pin.bottom)
+        x_overlap = min(right, pin.right) - max(left, pin.left)
+        if y_overlap > 0 and x_overlap > 0:
+            sys.exit(f"gds: {where}: supply shape {box} overlaps signal pin {pin}")
+        if x_overlap > 0 and -y_overlap < y_clearance:
+            sys.exit(f"gds: {where}: supply shape {box} is {-y_overlap} dbu from signal pin {pin} in y")
+        if y_overlap > 0 and -x_overlap < clearance:
+            if pin.right <= left:
+                left = pin.right + clearance
+            else:
+                right = pin.left - clearance
+    if right - left < box.height():
+        sys.exit(f"gds: {where}: supply shape {box} is left {right - left} dbu long after its cuts")
+    return db.Box(left, box.bottom, right, box.top)
+
+
 drawn = []
+cuts = []
 for cell in layout.each_cell():
     if not cell.is_empty():
         continue
     source = lef_layout.cell(cell.name)
     if source is None:
         sys.exit(f"gds: cell {cell.name} is empty and no LEF has it")
+    if cell.name not in supplies:
+        sys.exit(f"gds: cell {cell.name} has no MACRO block that this script could read in the LEF")
+    supply_names = supplies[cell.name]
+    cut = 0
     for index, target in targets.items():
-        cell.shapes(target).insert(source.shapes(index), scale)
+        if index not in pin_layers:
+            cell.shapes(target).insert(source.shapes(index), scale)
+            continue
+        shapes = list(source.shapes(index).each())
+        if any(not shape.is_box() or shape.property("pin") is None for shape in shapes):
+            sys.exit(f"gds: cell {cell.name} has a {pin_layers[index]} pin shape that is not a named box")
+        signals = [shape.box for shape in shapes if shape.property("pin") not in supply_names]
+        supply_boxes = [shape.box for shape in shapes if shape.property("pin") in supply_names]
+        if supply_boxes and signals and pin_layers[index] not in SUPPLY_CLEARANCE:
+            sys.exit(f"gds: cell {cell.name} has supply and signal pins on {pin_layers[index]}, which has no clearance here")
+        where = f"{cell.name} {pin_layers[index]}"
+        for box in signals:
+            cell.shapes(target).insert(box.transformed(scale))
+        for box in supply_boxes:
+            kept = box
+            if signals:
+                kept = cut_supply(box, signals, SUPPLY_CLEARANCE[pin_layers[index]] * nm,
+                                  SUPPLY_Y_CLEARANCE[pin_layers[index]] * nm, where)
+            cut += kept != box
+            cell.shapes(target).insert(kept.transformed(scale))
     if cell.is_empty():
         sys.exit(f"gds: cell {cell.name} has no LEF pins")
     drawn.append(cell.name)
+    cuts.append(f"{cell.name} {cut}")
 
+print(f"gds: supply shapes cut back from signal pins: {', '.join(sorted(cuts)) or 'none'}")
 print(f"gds: {layout.cells()} cells, {len(vias)} via cells, LEF pins drawn in: {' '.join(sorted(drawn)) or 'none'}")
 
 layout.write(partial)
