@@ -486,11 +486,11 @@ period in test.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port
 (Gather Load Unit Specification, section 6). Both are asserted
-asynchronously and released through two-flop synchronizers. The top and
-every partition leave reset on the third ``clk`` edge after ``rst_n`` rises,
-and the register port on the second ``reg_clk`` edge after ``reg_rst_n``
-rises. The minimum low times are given in the following table
-(Gather Load Unit Specification, section 6.3).
+asynchronously and released through two-flop synchronizers. The edges at
+which each port enters and leaves reset, and what it does meanwhile, are
+given in the Gather Load Unit Interface, section 6.4. The minimum low times
+are given in the following table (Gather Load Unit Specification, section
+6.3).
 
 .. list-table::
    :header-rows: 1
@@ -504,14 +504,12 @@ rises. The minimum low times are given in the following table
      - 4 ``reg_clk`` cycles
 
 At power-up both resets are held low until both clocks run and then for
-their minimum lengths. They can be released in either order. While the
-logic behind a port is in reset, no port takes a transfer: every
-``core<p>_req_ready``, ``core<p>_rsp_valid``, ``mem_req_valid`` and
-``reg_ack`` is 0. After ``rst_n`` rises the miss table issues no memory
-request and drops every fill beat for 512 ``clk`` cycles, because the packet
-memory is not reset with the block and may still return fills of requests
-made before the reset (TABLE[8] reads 1 meanwhile). The packet memory must
-return beat 1 of every request within 512 ``clk`` cycles of taking it.
+their minimum lengths. They can be released in either order. After
+``rst_n`` rises the miss table issues no memory request and drops every fill
+beat for 512 ``clk`` cycles, because the packet memory is not reset with the
+block and may still return fills of requests made before the reset (TABLE[8]
+reads 1 meanwhile). The packet memory must return beat 1 of every request
+within 512 ``clk`` cycles of taking it.
 
 In ``shift`` and ``capture`` both synchronizers are bypassed from the ports,
 and the tester must change ``rst_n`` and ``reg_rst_n`` only while the test

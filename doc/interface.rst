@@ -92,8 +92,10 @@ interleave (A0, B0, A1, B1).
 =================
 
 Every partition signal is sampled on the rising edge of ``clk``. The
-partition's ports are given in the following table. The reset value is the
-value while ``rst_n`` is low.
+partition's ports are given in the following table. The partition's logic and
+outputs follow a registered copy of ``rst_n``, one ``clk`` edge behind the
+pin. The reset value holds from the edge after the first edge that samples
+``rst_n`` low, and for ``cfg_rdata`` from one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -562,8 +564,8 @@ bounds are given in the following table.
      - one warp every 2 cycles
    * - Warps scattered over 16 lines, all hits, back to back
      - one warp every 16 cycles
-   * - Burst of misses to distinct lines from all partitions, with
-       ``mem_req_ready`` at 1
+   * - Burst of up to 32 misses to distinct lines (the entries of an empty
+       table) from all partitions, with ``mem_req_ready`` at 1
      - one ``mem_req`` transfer every cycle
 
 The memory port rate is the number of cycles from the first to the last
@@ -577,7 +579,8 @@ transfers.
 -----------------------
 
 The partition registers are reached over ``cfg_*`` and are given in the
-following table. Addresses are register numbers.
+following table. Addresses are register numbers. Bits not listed read 0 and
+are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -595,9 +598,11 @@ following table. Addresses are register numbers.
    * - 1
      - STATUS
      - R
-     - [0] BIST busy, [1] BIST done (sticky until the next start), [2]
-       invalidate busy, [3] invalidate done (sticky until the next start), [4]
-       idle (no request in flight), [31:16] BIST fail, one bit a macro
+     - [0] BIST busy (from the accepted start, drain included), [1] BIST
+       done (sticky until the next BIST start), [2] invalidate busy (from the
+       accepted start, drain included), [3] invalidate done (sticky until the
+       next invalidate start), [4] idle (no request in flight), [31:16] BIST
+       fail, one bit a macro
    * - 2
      - HITS
      - R
@@ -637,6 +642,7 @@ ignored.
 
 The top registers are reached over the register port and are given in the
 following table. An address that is not listed reads 0 and ignores writes.
+Bits not listed read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -794,22 +800,29 @@ lengths are given in the Gather Load Unit Specification, section 6.3.
    * - Case
      - Outcome
    * - ``rst_n`` low
-     - Every core ``req_ready``, ``rsp_valid`` and ``mem_req_valid`` is 0.
-       Requests in flight are lost, and a ``mem_req`` that was offered but not
-       taken is withdrawn. The cache is empty after the reset. Fill beats are
-       dropped.
+     - From the third ``clk`` edge after ``rst_n`` falls, every core
+       ``req_ready``, ``rsp_valid`` and ``mem_req_valid`` is 0. Transfers at
+       the first two edges still take place, and what they start is lost with
+       the rest in flight. Requests in flight are lost, and a ``mem_req``
+       that was offered but not taken is withdrawn. The cache is empty after
+       the reset. Fill beats are dropped.
    * - First cycles after ``rst_n`` rises
-     - The top and every partition leave reset on the third ``clk`` edge
-       after ``rst_n`` rises. A partition's ``req_ready`` can rise in the
-       first cycle after its own ``rst_n`` rises. For ``FILL_LATENCY_MAX``
-       (512) cycles the miss table sends no memory request and drops every
-       fill beat, so a fill of a request issued before the reset is never
+     - The top leaves reset on the third ``clk`` edge after ``rst_n`` rises
+       and every partition on the fourth, through its registered reset copy.
+       The first core request can be accepted at the fifth edge. At the
+       partition port, a cfg write or fill beat at the first edge that
+       samples ``rst_n`` high is ignored, and the first request is accepted
+       at the next edge. For ``FILL_LATENCY_MAX`` (512) cycles the miss table
+       sends no memory request and drops every fill beat, so a fill of a request issued before the reset is never
        taken for a new entry. Misses are entered in the table meanwhile and
        TABLE[8] reads 1.
    * - Register transfer overlapping ``rst_n``
      - Answered after the release. An access made before the reset is not
        made again, and one not yet made is not made. A read returns 0 unless
-       its acknowledge reached the register side before the reset.
+       its acknowledge reached the register side before the reset. Whether a
+       transfer whose ``reg_req`` is first sampled by ``reg_clk`` before the
+       third ``clk`` edge after ``rst_n`` rises is performed, or answered as
+       overlapping the reset, is free. A later one is performed once.
    * - ``reg_rst_n`` low
      - ``reg_ack`` is 0. The core domain and its traffic are not affected.
    * - Register transfer overlapping ``reg_rst_n``

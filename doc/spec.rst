@@ -512,8 +512,8 @@ traffic, and are given in the following table.
      - 3
      - port, row bus, spine
    * - Partition ``miss_*`` to ``mem_req_valid`` (new line)
-     - 5
-     - spine, table queue, compare, issue queue, request
+     - 6
+     - spine, table queue, compare, issue queue, next id, request
 
 3.4 Register port
 -----------------
@@ -765,8 +765,9 @@ time (ten operations a row on each of two backgrounds).
 (``glu_reset_sync``) in the core domain and released through its two flops.
 One distribution flop for the top and one for each partition then carry it to
 the top's core-domain logic and to every partition's ``rst_n`` port, which is
-synchronous, so the top and every partition leave reset on the same edge, the
-third ``clk`` edge after ``rst_n`` rises. The spine's miss flops and credit
+synchronous and taken through the partition's registered reset copy. The
+edges at which the top and the partitions enter and leave reset are given in
+the Gather Load Unit Interface, section 6.4. The spine's miss flops and credit
 counters take the partition's reset, so a miss sent in the cycles around the
 assertion is discarded together with its credit. Every functional flop uses a
 synchronous reset, because no ASAP7 scan flop has an asynchronous one. The two
@@ -786,8 +787,8 @@ had already reached the register side.
 -----------------------
 
 ``reg_rst_n`` resets the register port logic alone, through its own
-synchronizer on ``reg_clk``, so the port leaves reset on the second
-``reg_clk`` edge after ``reg_rst_n`` rises. Core traffic is not affected.
+synchronizer on ``reg_clk`` (the edges are given in the Gather Load Unit
+Interface, section 6.4). Core traffic is not affected.
 While the port is in reset ``reg_ack`` is 0. A ``reg_req`` that is high when
 the port's reset begins and stays high until it ends is taken as the end of a
 transfer begun before the reset. It is answered with ``reg_ack`` and read data

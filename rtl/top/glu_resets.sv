@@ -29,7 +29,8 @@ module glu_resets
   );
 
   // Distribution stage, one flop for the top and one for each partition,
-  // so the top and every partition leave reset on the same edge. Each flop
+  // so the top's logic and every partition's rst_n port take the reset on
+  // the same edge (the partition adds its registered copy). Each flop
   // is placed beside the logic that it resets, so synthesis keeps them apart
   // (the synthesis settings name them).
   always_ff @(posedge top_clk) begin
