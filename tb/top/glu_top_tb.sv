@@ -1726,6 +1726,22 @@ module glu_top_tb;
     int          waited;
     int          requests_before;
     wait_drain();
+
+    // Every entry used and freed first, so that each holds the state of a
+    // finished fill when it is allocated again below: 32 distinct lines
+    fill_min      = 100;
+    fill_max      = 120;
+    mem_ready_pct = 100;
+    @(posedge clk);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PARTS; p++)
+      send_warp(p, step_warp(p, LINE_W'(32'h00A0000 + 32'h100 * p), 9, 4));
+    wait_idle();
+    if (outstanding_max < MT_ENTRIES)
+      fail($sformatf("table full: %0d entries at most in use before the full case, expected %0d",
+                     outstanding_max, MT_ENTRIES));
+    fill_min  = 4;
+    fill_max  = 40;
     fill_hold = 1'b1;
 
     // Every entry allocated while mem_req_ready is low, so none is issued
