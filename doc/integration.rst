@@ -46,7 +46,10 @@ level are given in the following table.
      - Source
    * - Layout
      - ``LEVEL.gds``
-     - the GDS stage, in which the fake SRAM cells carry no layout
+     - the GDS stage, in which the kit's fake SRAM cells, which it ships
+       with no layout, carry their LEF pins as drawn M4 and labels, each
+       supply strip cut back to 40 nm (M4.S.2) from the signal pins that it
+       faces
    * - Abstract
      - ``LEVEL.lef``
      - the views stage, SS session. The partition's blocks M1 to M5 whole

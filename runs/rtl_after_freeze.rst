@@ -189,7 +189,9 @@ miss table full). The constant is now the cycle's grant, ``grant_any``:
 stage and this cycle's grant each take at most one before the next grant
 reaches the compare stage, so that grant still finds a free entry.
 
-The top testbench's ``table_full`` run now goes on to a refill case: every
+The top testbench's ``table_full`` run now first uses and frees all 32
+entries, so that its full case allocates entries that hold a finished
+fill's state, and goes on to a refill case: every
 core sends one warp over 16 lines that no partition holds (even cores in sets
 0 to 15, odd cores in sets 16 to 31), the memory holds every fill until all
 32 entries are issued and 40 cycles pass with no request, then returns both
@@ -216,6 +218,14 @@ plants the old constant, and the bench must fail on it.
      - pass: ``miss_table_last_entry`` caught by ``test=table_full``
    * - ``bash scripts/reset_xcheck.sh glu_top``
      - pass, 19 outputs, 11,034 checks
+   * - ``make mutants-top THREADS=3``, before the entries were first used
+     - 100% (30 of 30), 90% (18 of 20); survivors 92 (the spine port's fill
+       registers loaded in every cycle) and 105 (``entry_state`` not set to
+       waiting on allocation)
+   * - the same after (commit 93205f3)
+     - 100% (30 of 30), 95% (19 of 20); 105 caught (FILL_DROPS 32 for 64
+       beats, ids reused), 92 survives: the partition reads the fill
+       registers only with ``fill_valid``, so no port shows it
 
 No formal proof of the rule was made. The benches' check that no
 ``mem_req_id`` is reused while its fill is outstanding, in every run, is

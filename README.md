@@ -24,16 +24,16 @@ which points to the record of each.
 | Contiguous warp that hits                   | at most 2 cycles       | 2                                          | C1, 7119723  |
 | Warp over 16 lines, all hits                | at most 16 cycles      | 16                                         | C1, 7119723  |
 | Miss issue over a burst from all partitions | at most 1.0 cycle      | 1.0                                        | C1, 7119723  |
-| Coverage, lines and branches                | 90% each               | partition 100% and 100%, top 99.81% and 99.77% | R7h 69fd947, T6 a0b37c2 |
-| Mutants caught, partition and top           | 85% and 70%            | partition 96.7% and 90%, top 100% and 95%  | R7h 69fd947, T6 a0b37c2 |
+| Coverage, lines and branches                | 90% each               | partition 100% and 100%, top 99.81% and 99.77% | R7h 69fd947; top RTL at e126f58 |
+| Mutants caught, partition and top           | 85% and 70%            | partition 96.7% and 90%, top 100% and 95%  | R7h 69fd947; top RTL at 93205f3 |
 | Partition outline                           | 17,253.4 um2 within 1%, 2:1 | 185.22 x 92.61 um (-0.58%), 53.88% on the synthesized basis | R12, 7929817 |
 | Partition congestion                        | no overflow            | 0 at the route stage's global route        | R13, 42568c6 |
 | Partition detailed route                    | no violation           | 0 after the route stage's eight iterations; sign-off routing, DRC (38 of 190 windows) and LVS pass after the eco, whose own route left 564 router markers on nets with the clock tree's spacing rule | R13, 42568c6 |
 | Partition setup and hold, routed, extracted | met at SS and FF       | setup +2.1 ps SS, hold +0.9 ps FF (sign-off, all modes) | R13b, d68a582 |
 | Partition port register skew                | at most 55.6 ps        | 43.9 ps SS, 42.3 ps TT, 42.9 ps FF         | R13b, d68a582 |
-| Partition sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 28 checks (recorded runs), the GDS restreamed with the fake SRAMs' LEF pins in R13c | R13b d68a582, R13c def3ac1 |
+| Partition sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 28 checks, on R13b and on R13c's GDS; that GDS breaks M4.S.2 140 times over the whole die, which the DRC sample missed, and the stream that mends it has no signed-off build yet (R14 stopped in its eco stage) | R13b d68a582, R13c def3ac1, R14 e126f58 |
 | Top channels and congestion                 | at most 12 um, no overflow | 11.664 um and 11.880 um; overflow 0 at global route (centre region, R8's views) | FP3, af54687 |
-| Top detailed route                          | no violation           | 0 after the patch stage's full detailed route (seven iterations); sign-off routing and LVS pass; DRC open in one rule (M4.S.2, 194 markers in the sample, TR2's M4.W.3 clear) | TR3, d3c6475 |
+| Top detailed route                          | no violation           | 0 after the patch stage's full detailed route (seven iterations); sign-off routing and LVS pass; DRC open in one rule (M4.S.2, 194 markers in the sample, the partition stream's macro pins, mended in the stream at 67329e2 but not streamed again; TR2's M4.W.3 clear) | TR3, d3c6475 |
 | Top setup and hold, routed, extracted       | met at SS and FF       | `func` setup and hold met at SS, TT and FF (TR2 setup -92.6 ps); `shift` hold -9.1 ps FF and `capture` hold -25.9 ps SS at the register port | TR3, d3c6475 |
 | Scan chains                                 | at most 300, within 2% | 215 chains of 269 to 271 flops (0.7%) on the final netlists, shift and BIST simulations pass | TR2 with R13b, 2c8c5f7 |
 | Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.52% final (235.9 of 6,700.9 um2) | R13 42568c6, TR3 d3c6475 |
@@ -43,18 +43,32 @@ which points to the record of each.
 
 ## Status
 
-The partition `glu_part` is signed off: its recorded sign-off runs (R13b,
-commit d68a582, and R13c, commit def3ac1, on the GDS restreamed with the
-fake SRAMs' pins) end SIGNOFF PASS with 28 checks passing, among them
-routing, DRC, LVS, slack in all three modes, clocks, electrical and IR. The
-top `glu_top`, and so the engine, is **not signed off**. Its run TR3
-(commit d3c6475, runs/top_trim_tr3.rst) continues TR2 on R13b's views with
-a boundary clock trim, shift hold repair and a patch with its own full
-detailed route. Sign-off (two runs of its own, not recorded) passes
-routing, LVS, power, gate-level, crossings and timing in `func` at every
-corner; hold in `shift` and `capture` at the register port, three slew
-pins, one DRC rule (M4.S.2) and IR stay open, and its clocks, exceptions, constrained, sdc and levels checks had not finished when this was written. Each open item stands in `signoff/pending`
-with its best figure and cause.
+Neither level is signed off at the current commit.
+
+The partition `glu_part` has an unchanged RTL since its recorded sign-off
+runs (R13b, commit d68a582, and R13c, commit def3ac1, on the GDS
+restreamed with the fake SRAMs' pins), which end SIGNOFF PASS with 28
+checks passing. Their DRC sample of 38 of 190 windows missed one rule that
+the R13c stream breaks 140 times over the whole die: M4.S.2, between the
+fake SRAM's signal pins and the ends of its drawn supply strips
+(runs/part_stream_r14.rst, section 1). The stream script now cuts the
+supply strips back (commit 67329e2), which clears the rule on a stream of
+run R14's routed database, but no partition build of that script has been
+finished or signed off: run R14 repeats R13 through the route stage and had
+not passed its eco stage when this was written.
+
+The top `glu_top`, and so the engine, is **not signed off**, and has no
+layout of the current RTL. The miss table's grant rule changed after run
+TR3 (runs/rtl_after_freeze.rst, section 4), so TR3's layout and sign-off
+figures (commit d3c6475, runs/top_trim_tr3.rst) are those of the earlier
+RTL and partition stream. On TR3, sign-off (two runs of its own, not
+recorded) passed routing, LVS, power, gate-level, crossings and timing in
+`func` at every corner; hold in `shift` and `capture` at the register port,
+three slew pins, one DRC rule (M4.S.2, the partition's macro pins) and IR
+stayed open, and its clocks, exceptions, constrained, sdc and levels checks
+had not finished. The new RTL passes the top's lock, design, bench and
+coverage checks, its mutants (100% and 95%) and its fault entry. Each open
+item stands in `signoff/pending` with its best figure and cause.
 
 Done: the specification, interface and review documents; the protocol and
 reference models; the full RTL of both levels, frozen at commit 13ab9d1
@@ -71,6 +85,10 @@ on the final netlists of TR2 and R13b and fail on their bad inputs
 
 Open:
 
+- Partition stream: the GDS at the current commit must come from a new
+  build (run R14, stopped in its eco stage), signed off again, with
+  `make check-drc-rules-part` over the whole die; the top then needs a new
+  layout on that build's views and GDS, and `make check-drc-rules-top`.
 - Partition: hold is met by 0.9 ps at FF on one scan hop (run R13b), which
   leaves almost no margin for flat timing. The partition's eco route stops
   on DRT-1231 and falls back to a full route that leaves 564 router
@@ -99,7 +117,9 @@ Open:
   capture hold -48.8 ps at SS at the `reg_wdata` ports.
 - The release run from a clean clone and `signoff run --release` have not
   been made, and no release is named.
-- Three partition mutants and one top mutant survive within the bars.
+- Three partition mutants and one top mutant survive within the bars; the
+  top's is the spine port's fill registers loaded in every cycle, which the
+  partition does not read without `fill_valid`.
 - The SRAM simulation models under `sim/macros/` set no timescale, so a
   simulation that compiles them after a file without one counts their
   delays in seconds; the netlist simulations copy them with a timescale.
@@ -115,11 +135,15 @@ floorplan check, and `signoff run --early` at both levels.
 `make part-final` builds the partition to its GDS and views (the stages synthesis, scan, floorplan, pdn, place, cts, route, eco, swap and finish), `make
 top-layout` the top on those views, `make handoff` the hand-off views with
 their manifest, and `make signoff` both levels, their sign-off runs and
-the project's own checks. Build outputs go to `build/`.
+the project's own checks. `make check-drc-rules-part` and
+`check-drc-rules-top` run chosen rules of the flow's KLayout deck
+(`DRC_RULES`, M4.S.2 and M4.W.3 by default) over every window of a level's
+GDS, where sign-off's DRC runs the whole deck on a sample. Build outputs go
+to `build/`.
 
 Tools required on the path: `signoff` (the sign-off command, which judges
 every level), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
-KLayout's Python module (`$PYTHON_EXE`), Rumur (Debian package `rumur`, for
+KLayout's Python module (`$PYTHON_EXE`) and its `klayout` command, Rumur (Debian package `rumur`, for
 `make model`), and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 | Folder        | Contents                                                   |
