@@ -232,10 +232,12 @@ DRC_RULES ?= M4.S.2 M4.W.3
 .PHONY: check-drc-rules-part check-drc-rules-top selftest-drc-rules
 
 check-drc-rules-part: build/glu_part/final.gds
+	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/drc_rules.py --gds $< --rules $(DRC_RULES) \
 	  --work $(CHECKS_DIR)/drc_rules_part --threads $(CHECK_THREADS) | tee $(CHECKS_DIR)/drc_rules_part.txt
 
 check-drc-rules-top: $(TOP_BUILD)/final.gds
+	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/drc_rules.py --gds $< --rules $(DRC_RULES) \
 	  --work $(CHECKS_DIR)/drc_rules_top --threads $(CHECK_THREADS) | tee $(CHECKS_DIR)/drc_rules_top.txt
 

@@ -91,27 +91,109 @@ The eco stage's first extraction and repair read as R13's (309 changed
 nets, 123 hold buffers). Its incremental route, which since commit 1a923ba
 unwires the nets of a pin that DRT-1231 names and tries again up to four
 times before it routes the whole die from the guides, stopped its first try
-on DRT-1231 at ``u_lane_state.mask[9][0]_reg/SE``, R13's pin, and was in
-its second try when this record was written. The run had not reached the
-swap, finish, views or GDS stages, so it gives no partition GDS, views or
-sign-off, and no whole-die rule run on a final partition stream.
+on DRT-1231 at ``u_lane_state.mask[9][0]_reg/SE``, R13's pin. The second
+try passed pin access and ended with 564 router markers, as R13's eco did
+(4,331 s for both tries, 441 other nets rewired), so no full route from the
+guides followed. The later stages read as the following table gives (SS
+and FF, ps, from each stage's log).
 
-3 State of the levels
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage (seconds)
+     - Setup SS, TNS
+     - Hold SS, FF
+     - Slew pins, cells
+   * - Eco, routed database before repair
+     - -62.6, -4,100.6
+     - -2.4, -7.2
+     - 56, not read
+   * - Eco, extracted after its route (4,624)
+     - -0.9, -0.9
+     - +15.4, +8.0
+     - 0, 42,342
+   * - Swap (119): port register clock balance, gate ``_53504_`` to SL,
+       63 cells faster
+     - +1.6, 0.0
+     - +16.6, +1.0
+     - 0, 42,342
+   * - Finish (106)
+     - +1.6, 0.0
+     - +16.6, +1.0
+     - 0, 42,342
+
+The views (one session a corner, 26 to 38 s each) and the GDS (11 s)
+followed. The GDS log gives the 35 supply shapes of section 1 cut back in
+``fakeram_256x64`` and none in the register files.
+
+3 Sign-off of run R14
 =====================
 
-At commit 93205f3 and later:
+In R14's build at commit cf2cdbb, with the two changes of this commit to
+files that the partition's stages do not read (the top placement script
+and the recipe of the rule check):
 
-* The partition has no signed-off build of the current stream script. Its
-  recorded sign-off runs (R13b, R13c) stand for a GDS that breaks M4.S.2
-  140 times a copy over the whole die (section 1), which their sample did
-  not see. Its RTL is unchanged since R13b.
+* ``make check-drc-rules-part`` over all windows of R14's GDS: M4.S.2 0
+  markers, M4.W.3 0 markers.
+* ``signoff run -j 4 signoff/glu_part.toml --record``: SIGNOFF PASS,
+  28 checks passed (not applicable: frozen, antenna, rebuilt, levels,
+  faults, record), 1,206 s. The figures in the following table come from
+  its report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - R14 sign-off
+   * - Setup, worst mode and corner
+     - +1.6 ps SS ``func``, ``u_req_queue.head_select[7]_reg`` to
+       ``u_coalescer.pending[11]_reg/D``
+   * - Hold, worst
+     - +0.98 ps FF (+16.6 ps SS, +6.5 ps TT), the scan hop
+       ``u_rsp_queue.data[0][455]_reg`` to ``u_rsp_queue.data[0][714]_reg/SI``
+   * - Port register skew (limit 55.6 ps in ``func``)
+     - 44.0 ps SS, 37.0 ps TT, 37.5 ps FF, 1,988 port registers
+   * - Clock slew (limit 60 ps)
+     - 52.2 ps TT
+   * - Data slew and capacitance
+     - 0 pins over; worst slew 0.292 ns SS (limit 0.32 ns)
+   * - IR drop (limit 0.6%)
+     - VDD 0.308%, VSS 0.396% (``func``); VDD 0.088%, VSS 0.090% in
+       ``shift`` (``--only power,ir`` with ``power_mode=shift``, partial by
+       design); excerpts runs/ir/glu_part_func.txt and glu_part_shift.txt
+   * - DRC
+     - 0 in the judged rules on 38 of 190 windows; the GDS holds every
+       wire, via and pin of the database
+   * - Routing
+     - 0 opens, 0 shorts, 0 rule violations; wire 413,978 um, 527,351 vias
+   * - Power
+     - 46.83 mW
+
+R13b's recorded sign-off read +2.1 ps setup and +0.9 ps hold. R14's eco
+stage ran with the retry of commit 1a923ba, which R13b's did not have, and
+its GDS with the stream of commit 67329e2; whether its wires equal R13b's
+was not compared.
+
+4 State of the levels
+=====================
+
+At this commit:
+
+* The partition is signed off on run R14: SIGNOFF PASS with the figures
+  written to runs/signoff.csv, and its GDS passes M4.S.2 and M4.W.3 over
+  the whole die.
 * The top's RTL changed after run TR3 (RTL changes after freeze, section
   4, the miss table's grant), so TR3's layout, GDS and sign-off figures are
-  of the earlier RTL and the earlier partition stream. The top's logic
-  checks on the new RTL were run: ``signoff run signoff/glu_top.toml
+  of the earlier RTL and the earlier partition stream. A new top run on
+  R14's views and GDS is needed. The top's logic checks on the new RTL
+  were run: ``signoff run signoff/glu_top.toml
   --only lock,design,bench,coverage,size`` at commit e126f58 passed lock,
   design, bench (17 runs) and coverage (99.81% lines, 99.77% branches),
-  and size did not run, since it needs the partition's Liberty, which R14
-  has not written; ``--only mutants`` at commit 93205f3 gave 100% (30 of
-  30) and 95% (19 of 20), and ``--only faults`` at commit cc0d34a caught
-  the planted miss table fault (RTL changes after freeze, section 4).
+  and size did not run, since it needs the partition's Liberty; ``--only
+  mutants`` at commit 93205f3 gave 100% (30 of 30) and 95% (19 of 20), and
+  ``--only faults`` at commit cc0d34a caught the planted miss table fault
+  (RTL changes after freeze, section 4).
+* runs/glu_part_final_r14.png is drawn from R14's GDS by
+  flow/scripts/gds_picture.py.

@@ -46,7 +46,7 @@ runs T1 to T9, L1, L2 and G1 in the top level first pass record, runs FP1
 to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, run TR2 in the record of the top on the signed-off partition's views, runs R13c and TR3 in the record of the top boundary trim, and run R14 in the record of the macro pin stream. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
-R6, R7h, R8, R13, T9, TR1, TR2 and TR3 have finished detailed routing, R13, TR2 and TR3 with no marker left. The DRC column
+R6, R7h, R8, R13, R14, T9, TR1, TR2 and TR3 have finished detailed routing, R13, R14, TR2 and TR3 with no marker left. The DRC column
 gives the detailed router's markers where it ran. Area is the standard cell
 area without macros, partitions, taps and fill, in um2, read from the final
 database; earlier runs' areas were not kept.
@@ -526,15 +526,15 @@ database; earlier runs' areas were not kept.
      - 6,108.3
      - R13b's final DEF streamed again at commit def3ac1, which draws the fake SRAM cells' LEF pins; no stage rerun; recorded sign-off at def3ac1 SIGNOFF PASS, 28 checks; record of the top boundary trim, section 6
    * - R14
-     - partition, routed (route stage)
-     - -25.5 at global route
-     - -1.31
-     - -17.2 SS, -17.6 FF at global route
+     - partition, routed, extracted (sign-off)
+     - +1.6
+     - 0.0
+     - +16.6 SS, +1.0 FF (sign-off +0.98 FF)
      - 0
-     - 0 after the route stage's eight iterations
-     - 41,934 after the tree
-     - not read
-     - from synthesis at 12 threads, commits 84d636f and e126f58 (same partition inputs); repeats R13 through the route stage; eco stage in its second incremental try after DRT-1231 on R13's pin when recorded, no GDS, views or sign-off; record of the macro pin stream, section 2
+     - 0 after the route stage's eight iterations; 564 router markers after the eco's second incremental try, sign-off routing, DRC (38 of 190 windows) and LVS pass, M4.S.2 and M4.W.3 0 over the whole die
+     - 42,342
+     - 6,108.3
+     - from synthesis at 12 threads, commits 84d636f and e126f58 (same partition inputs), GDS and sign-off at cf2cdbb; repeats R13 through the route stage; port register skew 44.0 ps SS; recorded sign-off SIGNOFF PASS, 28 checks; record of the macro pin stream, sections 2 and 3
    * - TR1
      - top, routed, on early partition views
      - -114.4 extracted

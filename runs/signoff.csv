@@ -24,13 +24,13 @@ glu_part-func,core_area_um2,16755.5
 glu_part-func,die_area_um2,17153.2
 glu_part-func,excepted_endpoints,96
 glu_part-func,exceptions,10
-glu_part-func,hold_slack_ns,0.000907
+glu_part-func,hold_slack_ns,0.000982
 glu_part-func,period_ns,1.111
-glu_part-func,power_mw,46.8331
-glu_part-func,setup_slack_ns,0.00209
+glu_part-func,power_mw,46.8346
+glu_part-func,setup_slack_ns,0.001597
 glu_part-func,synth_cells,33685
 glu_part-func,timed_endpoints,43550
-glu_part-func,wire_length_um,413902
+glu_part-func,wire_length_um,413978
 glu_top,bench_cycles,3358
 glu_top,bench_hit_latency_cycles,9
 glu_top,bench_miss_issue_cycles,1

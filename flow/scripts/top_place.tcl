@@ -603,6 +603,14 @@ puts "partition pin nets by band: [lsort -stride 2 -index 0 $band_use]"
 # along the channels. In FP2 these cells were pushed east of the region,
 # and 200 nets crossed its north-east face a second time.
 lassign $fence_box region_x0 region_y0 region_x1 region_y1
+# The fences' west and east edges are rounded inward to whole sites of the
+# core's grid, since the partitions' edges are not on it. The detailed
+# placer fills each site that a region's edge cuts with a placeholder cell
+# that has no instance, and its padding check beside such a site reads that
+# cell's master and stops with signal 11 (dpl::Opendp::placeGroups2). The
+# cut sites lie under the partitions' outlines, so no free site is lost.
+set region_x0 [expr {[$core xMin] + (($region_x0 - [$core xMin] + $site - 1) / $site) * $site}]
+set region_x1 [expr {[$core xMin] + (($region_x1 - [$core xMin]) / $site) * $site}]
 set spine_top [expr {[[$block getDieArea] yMax] - [um $spine_channel]}]
 set spine_bottom [um $spine_channel]
 set band_low [expr {[um $core_margin] + (([um [expr {$root_y - $table_band / 2}]] - [um $core_margin]) / [um $row_height]) * [um $row_height]}]

@@ -9,7 +9,7 @@ the packet-memory port, the 100 MHz register port and the test clocking. The
 design is implemented in ASAP7 at 900 MHz for the functional, scan shift and
 scan capture modes.
 
-![Partition final layout, run R13b, commit 5c21c81: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r13b.png)
+![Partition final layout, run R14, GDS at commit cf2cdbb: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r14.png)
 
 ![Top final layout, run TR3, commit d3c6475, M2 to M7](runs/glu_top_final_tr3.png)
 
@@ -27,35 +27,32 @@ which points to the record of each.
 | Coverage, lines and branches                | 90% each               | partition 100% and 100%, top 99.81% and 99.77% | R7h 69fd947; top RTL at e126f58 |
 | Mutants caught, partition and top           | 85% and 70%            | partition 96.7% and 90%, top 100% and 95%  | R7h 69fd947; top RTL at 93205f3 |
 | Partition outline                           | 17,253.4 um2 within 1%, 2:1 | 185.22 x 92.61 um (-0.58%), 53.88% on the synthesized basis | R12, 7929817 |
-| Partition congestion                        | no overflow            | 0 at the route stage's global route        | R13, 42568c6 |
-| Partition detailed route                    | no violation           | 0 after the route stage's eight iterations; sign-off routing, DRC (38 of 190 windows) and LVS pass after the eco, whose own route left 564 router markers on nets with the clock tree's spacing rule | R13, 42568c6 |
-| Partition setup and hold, routed, extracted | met at SS and FF       | setup +2.1 ps SS, hold +0.9 ps FF (sign-off, all modes) | R13b, d68a582 |
-| Partition port register skew                | at most 55.6 ps        | 43.9 ps SS, 42.3 ps TT, 42.9 ps FF         | R13b, d68a582 |
-| Partition sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 28 checks, on R13b and on R13c's GDS; that GDS breaks M4.S.2 140 times over the whole die, which the DRC sample missed, and the stream that mends it has no signed-off build yet (R14 stopped in its eco stage) | R13b d68a582, R13c def3ac1, R14 e126f58 |
+| Partition congestion                        | no overflow            | 0 at the route stage's global route        | R13 42568c6, R14 e126f58 (the same) |
+| Partition detailed route                    | no violation           | 0 after the route stage's eight iterations; sign-off routing, DRC (38 of 190 windows) and LVS pass after the eco, whose own route left 564 router markers; M4.S.2 and M4.W.3 0 over the whole GDS (`make check-drc-rules-part`) | R14, cf2cdbb |
+| Partition setup and hold, routed, extracted | met at SS and FF       | setup +1.6 ps SS, hold +0.98 ps FF (sign-off, all modes) | R14, cf2cdbb |
+| Partition port register skew                | at most 55.6 ps        | 44.0 ps SS, 37.0 ps TT, 37.5 ps FF         | R14, cf2cdbb |
+| Partition sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv | R14, cf2cdbb |
 | Top channels and congestion                 | at most 12 um, no overflow | 11.664 um and 11.880 um; overflow 0 at global route (centre region, R8's views) | FP3, af54687 |
 | Top detailed route                          | no violation           | 0 after the patch stage's full detailed route (seven iterations); sign-off routing and LVS pass; DRC open in one rule (M4.S.2, 194 markers in the sample, the partition stream's macro pins, mended in the stream at 67329e2 but not streamed again; TR2's M4.W.3 clear) | TR3, d3c6475 |
 | Top setup and hold, routed, extracted       | met at SS and FF       | `func` setup and hold met at SS, TT and FF (TR2 setup -92.6 ps); `shift` hold -9.1 ps FF and `capture` hold -25.9 ps SS at the register port | TR3, d3c6475 |
 | Scan chains                                 | at most 300, within 2% | 215 chains of 269 to 271 flops (0.7%) on the final netlists, shift and BIST simulations pass | TR2 with R13b, 2c8c5f7 |
-| Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.52% final (235.9 of 6,700.9 um2) | R13 42568c6, TR3 d3c6475 |
-| SLVT share                                  | at most 32% of cells   | partition 4.79% final (2,027 of 42,342 cells), top 5.1% final (1,932 of 38,016, fill and decap not counted) | R13b 5c21c81, TR3 d3c6475 |
-| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.398% `func`, 0.090% `shift`; top 3.72% and 4.15% `func` (TR3 as TR2), 3.71% and 4.14% `shift` (TR2), a miss in fact as well (section 9 of the TR3 record); excerpts in runs/ir/ | R13b d68a582, TR3 d3c6475, TR2 2c8c5f7 |
+| Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.52% final (235.9 of 6,700.9 um2) | R14 cf2cdbb, TR3 d3c6475 |
+| SLVT share                                  | at most 32% of cells   | partition 4.79% final (2,027 of 42,342 cells), top 5.1% final (1,932 of 38,016, fill and decap not counted) | R14 cf2cdbb, TR3 d3c6475 |
+| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.396% `func`, 0.090% `shift`; top 3.72% and 4.15% `func` (TR3 as TR2), 3.71% and 4.14% `shift` (TR2), a miss in fact as well (section 9 of the TR3 record); excerpts in runs/ir/ | R14 cf2cdbb, TR3 d3c6475, TR2 2c8c5f7 |
 | Flat timing across the hierarchy            | met at SS and FF       | `func` setup -17.8 ps SS, hold -11.9 ps FF; `shift` hold -15.6 ps FF; `capture` hold -48.8 ps SS (TR2 -92.3, -40.3, -42.6, -67.1) | TR3 with R13b, d3c6475 |
 
 ## Status
 
-Neither level is signed off at the current commit.
+The partition is signed off at the current commit; the top is not.
 
-The partition `glu_part` has an unchanged RTL since its recorded sign-off
-runs (R13b, commit d68a582, and R13c, commit def3ac1, on the GDS
-restreamed with the fake SRAMs' pins), which end SIGNOFF PASS with 28
-checks passing. Their DRC sample of 38 of 190 windows missed one rule that
-the R13c stream breaks 140 times over the whole die: M4.S.2, between the
-fake SRAM's signal pins and the ends of its drawn supply strips
-(runs/part_stream_r14.rst, section 1). The stream script now cuts the
-supply strips back (commit 67329e2), which clears the rule on a stream of
-run R14's routed database, but no partition build of that script has been
-finished or signed off: run R14 repeats R13 through the route stage and had
-not passed its eco stage when this was written.
+The partition `glu_part` is signed off on run R14, built from synthesis
+with the current partition inputs (GDS and sign-off at commit cf2cdbb):
+SIGNOFF PASS with 28 checks passing, its figures in runs/signoff.csv.
+`make check-drc-rules-part` reads 0 markers of M4.S.2 and M4.W.3 over every
+window of its GDS, whose stream cuts the fake SRAM's supply strips back from
+its signal pins (commit 67329e2); the earlier recorded sign-off runs R13b
+and R13c sampled 38 of 190 windows and missed 140 markers of M4.S.2 that
+the earlier stream drew (runs/part_stream_r14.rst).
 
 The top `glu_top`, and so the engine, is **not signed off**, and has no
 layout of the current RTL. The miss table's grant rule changed after run
@@ -85,17 +82,13 @@ on the final netlists of TR2 and R13b and fail on their bad inputs
 
 Open:
 
-- Partition stream: the GDS at the current commit must come from a new
-  build (run R14, stopped in its eco stage), signed off again, with
-  `make check-drc-rules-part` over the whole die; the top then needs a new
-  layout on that build's views and GDS, and `make check-drc-rules-top`.
-- Partition: hold is met by 0.9 ps at FF on one scan hop (run R13b), which
+- Top layout: the top has no layout of the current RTL or of R14's views
+  and GDS, so `make check-drc-rules-top` and the top's sign-off have not
+  run on a stream with the mended partition.
+- Partition: hold is met by 0.98 ps at FF on one scan hop (run R14), which
   leaves almost no margin for flat timing. The partition's eco route stops
-  on DRT-1231 and falls back to a full route that leaves 564 router
-  markers, which sign-off passes. The DRT-1231 retry of commit 1a923ba
-  changed the eco stage after R13b was built, so `make part-final` from a
-  later checkout routes the eco's nets differently from R13b, and that
-  build has not been run or signed off.
+  on DRT-1231 in its first try; the second try, after unwiring that pin's
+  net, leaves 564 router markers, which sign-off passes.
 - Top slack (TR3): hold in `shift` misses by 9.1 ps at FF at the register
   port crossings after the patch stage's full route, and in `capture` by
   25.9 ps at SS from the `reg_wdata` ports, a mode that the flow does not
