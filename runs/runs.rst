@@ -43,7 +43,7 @@ run R6 in the partition second route record, runs R7 to R7h in the
 partition third route record, run R8 in the partition fourth route record, runs E9 to E10a in the
 comparator array record, run R9 in the partition fifth route record, runs R10a, E11, E12, R11, R12 and R12b in the partition sixth route record, runs R13 and R13b in the partition seventh route record,
 runs T1 to T9, L1, L2 and G1 in the top level first pass record, runs FP1
-to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, run TR2 in the record of the top on the signed-off partition's views, runs R13c and TR3 in the record of the top boundary trim, and run R14 in the record of the macro pin stream. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
+to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, run TR2 in the record of the top on the signed-off partition's views, runs R13c and TR3 in the record of the top boundary trim, run R14 in the record of the macro pin stream, and run TR4 in the record of the top on the mended partition stream. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
 R6, R7h, R8, R13, R14, T9, TR1, TR2 and TR3 have finished detailed routing, R13, R14, TR2 and TR3 with no marker left. The DRC column
@@ -565,6 +565,16 @@ database; earlier runs' areas were not kept.
      - 38,016
      - 6,700.9
      - commits 7080ec5 to d3c6475 at 8 threads from TR2's reroute database; top multiplexer to SLVT, 22 trunk swaps, 53 shift hold cells, 23 scan_out buffers, 8 clock leaf buffers; sign-off (not recorded) open in test-mode hold, 3 slew pins and IR; record of the top boundary trim
+   * - TR4
+     - top, current RTL on R14's views, trimmed (flow, patch stage running)
+     - +0.7 after the trim (flow)
+     - 0.0
+     - -16.0 FF after the trim; shift +3.0 FF
+     - 0
+     - 0 after the route stage's seven iterations; 2 after the reroute
+     - 37,928 after the eco
+     - not read
+     - from synthesis at 11 threads in R14's build, commit cf2cdbb with the fence edges of 5a66c03; eco -169.2 ps at the mem_fill_id decode (hold cells); top multiplexer to SLVT, 18 trunk swaps, 86 shift hold cells; unfinished, no GDS or sign-off; record of the top on the mended partition stream
    * - T9
      - top, routed and extracted
      - -758.5

@@ -55,17 +55,23 @@ and R13c sampled 38 of 190 windows and missed 140 markers of M4.S.2 that
 the earlier stream drew (runs/part_stream_r14.rst).
 
 The top `glu_top`, and so the engine, is **not signed off**, and has no
-layout of the current RTL. The miss table's grant rule changed after run
-TR3 (runs/rtl_after_freeze.rst, section 4), so TR3's layout and sign-off
-figures (commit d3c6475, runs/top_trim_tr3.rst) are those of the earlier
-RTL and partition stream. On TR3, sign-off (two runs of its own, not
-recorded) passed routing, LVS, power, gate-level, crossings and timing in
-`func` at every corner; hold in `shift` and `capture` at the register port,
-three slew pins, one DRC rule (M4.S.2, the partition's macro pins) and IR
-stayed open, and its clocks, exceptions, constrained, sdc and levels checks
-had not finished. The new RTL passes the top's lock, design, bench and
-coverage checks, its mutants (100% and 95%) and its fault entry. Each open
-item stands in `signoff/pending` with its best figure and cause.
+finished layout of the current RTL. Run TR4 lays out the current RTL on
+R14's views and GDS from synthesis (runs/top_tr4.rst); when this was
+written it had passed its route, eco, reroute, trim and shift hold stages
+(setup +0.7 ps SS and hold -16.0 ps FF after the trim, shift hold +3.0 ps
+FF, 2 router markers left by the reroute) and was in its patch stage, with
+no finish, GDS, whole-die rule check or sign-off. The miss table's grant
+rule changed after run TR3 (runs/rtl_after_freeze.rst, section 4), so
+TR3's layout and sign-off figures (commit d3c6475, runs/top_trim_tr3.rst)
+are those of the earlier RTL and partition stream. On TR3, sign-off (two
+runs of its own, not recorded) passed routing, LVS, power, gate-level,
+crossings and timing in `func` at every corner; hold in `shift` and
+`capture` at the register port, three slew pins, one DRC rule (M4.S.2, the
+partition's macro pins, which R14's stream mends) and IR stayed open, and
+its clocks, exceptions, constrained, sdc and levels checks had not
+finished. The new RTL passes the top's lock, design, bench, coverage and
+size checks, its mutants (100% and 95%) and its fault entry. Each open item
+stands in `signoff/pending` with its best figure and cause.
 
 Done: the specification, interface and review documents; the protocol and
 reference models; the full RTL of both levels, frozen at commit 13ab9d1
@@ -82,9 +88,13 @@ on the final netlists of TR2 and R13b and fail on their bad inputs
 
 Open:
 
-- Top layout: the top has no layout of the current RTL or of R14's views
-  and GDS, so `make check-drc-rules-top` and the top's sign-off have not
-  run on a stream with the mended partition.
+- Top layout: run TR4 (the current RTL on R14) has not finished, so
+  `make check-drc-rules-top` and the top's sign-off have not run on a
+  stream with the mended partition. Its eco stage's hold repair put a hold
+  cell of 195 ps at SS on the `mem_fill_id` decode paths, where about 7 ps
+  of hold was short at FF (-169.2 ps setup after the eco's route); the
+  trim stage's swaps read +0.7 ps after it (runs/top_tr4.rst, sections 4
+  and 5).
 - Partition: hold is met by 0.98 ps at FF on one scan hop (run R14), which
   leaves almost no margin for flat timing. The partition's eco route stops
   on DRT-1231 in its first try; the second try, after unwiring that pin's
