@@ -114,6 +114,15 @@ The stage figures are given in the following table (timing at SS in
      - 62 s and 41 s
      - FF: -55.9 ps to +3.0 ps with 86 hold cells (TR3 -53.5 ps, 53
        cells); SS: +24.4 ps, none added
+   * - Patch
+     - 3,920 s
+     - 22 ``scan_out`` port buffers, 4 clock leaf buffers, slew repair on
+       65 pins, setup repair -117.6 to -11.0 ps (``u_part5/rsp_ready``), 63
+       hold cells (-9.4 ps left at ``u_miss_table.port_fill_data[62]_reg``),
+       136 cells placed; full detailed route from the guides: 15,339, 2,304,
+       1,487, 74, 9, 9 and 0 markers (3,108 s); then setup -29.8 ps to +1.2
+       ps SS after 7 trunk swaps and 20 cells faster, hold +19.7 ps SS and
+       -15.6 ps FF (36 endpoints), 6 slew pins; 38,144 cells (section 6)
 
 4 Eco stage: the fill identifier inputs
 =======================================
@@ -197,12 +206,54 @@ stage's setup figure after the swaps; which swaps moved them was not read
 from the log. Hold at FF stayed at -16.0 ps on 39 endpoints, which the
 patch stage's hold repair is for.
 
+6 Patch stage
+=============
+
+The patch stage's column windows after its route and swaps are given in
+the following table (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Column
+     - Setup in, SS
+     - Hold in, FF
+     - Setup out, SS
+     - Hold out, FF
+   * - 0
+     - 14.9
+     - 12.6
+     - 143.8
+     - 49.3
+   * - 1
+     - 1.0
+     - -1.5
+     - 158.3
+     - 35.2
+   * - 2
+     - 10.6
+     - 10.0
+     - 124.8
+     - 28.9
+   * - 3
+     - 11.0
+     - 8.3
+     - 149.8
+     - 34.7
+
+The flow reads setup +1.2 ps at SS and hold -15.6 ps at FF on 36 endpoints
+at its end. The endpoints of the FF hold miss were not listed from this
+database before the work was recorded; the repair before the route had
+left -9.4 ps at ``u_miss_table.port_fill_data[62]_reg``, an input from the
+``mem_fill_data`` ports.
+
 6 State at this commit
 ======================
 
-* TR4 was in its patch stage when this record was written: no finish
-  database, GDS, ``make check-drc-rules-top`` or sign-off of it exists at
-  this commit, and its figures above are the flow's own, from two-corner
+* TR4 had finished its patch stage and was in its finish stage when this
+  record was written: no finish database, GDS, ``make check-drc-rules-top``
+  or sign-off of it exists at this commit, and its figures above are the flow's own, from two-corner
   sessions, except those of section 4, which come from one-corner
   sessions.
 * ``signoff run signoff/glu_top.toml --only size`` on the top's synthesis

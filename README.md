@@ -57,10 +57,10 @@ the earlier stream drew (runs/part_stream_r14.rst).
 The top `glu_top`, and so the engine, is **not signed off**, and has no
 finished layout of the current RTL. Run TR4 lays out the current RTL on
 R14's views and GDS from synthesis (runs/top_tr4.rst); when this was
-written it had passed its route, eco, reroute, trim and shift hold stages
-(setup +0.7 ps SS and hold -16.0 ps FF after the trim, shift hold +3.0 ps
-FF, 2 router markers left by the reroute) and was in its patch stage, with
-no finish, GDS, whole-die rule check or sign-off. The miss table's grant
+written it had passed its patch stage (0 router markers after its full
+detailed route, setup +1.2 ps SS and hold -15.6 ps FF on 36 endpoints as
+the flow reads them, shift hold +3.0 ps FF) and was in its finish stage,
+with no GDS, whole-die rule check or sign-off. The miss table's grant
 rule changed after run TR3 (runs/rtl_after_freeze.rst, section 4), so
 TR3's layout and sign-off figures (commit d3c6475, runs/top_trim_tr3.rst)
 are those of the earlier RTL and partition stream. On TR3, sign-off (two
@@ -94,7 +94,7 @@ Open:
   cell of 195 ps at SS on the `mem_fill_id` decode paths, where about 7 ps
   of hold was short at FF (-169.2 ps setup after the eco's route); the
   trim stage's swaps read +0.7 ps after it (runs/top_tr4.rst, sections 4
-  and 5).
+  and 5). Its flow figures end with hold -15.6 ps at FF on 36 endpoints.
 - Partition: hold is met by 0.98 ps at FF on one scan hop (run R14), which
   leaves almost no margin for flat timing. The partition's eco route stops
   on DRT-1231 in its first try; the second try, after unwiring that pin's
