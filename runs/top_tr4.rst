@@ -248,12 +248,24 @@ database before the work was recorded; the repair before the route had
 left -9.4 ps at ``u_miss_table.port_fill_data[62]_reg``, an input from the
 ``mem_fill_data`` ports.
 
-6 State at this commit
+7 Finish, GDS and the macro pin rules
+=====================================
+
+The finish stage (61 s) read setup +1.2 ps and hold +15.0 ps in its own
+report, and the GDS stage streamed ``final.def`` with R14's GDS (266
+cells). ``scripts/drc_rules.py`` on every window of that GDS (the command
+of ``make check-drc-rules-top``, 4 threads, 96 s) read M4.S.2 0 markers and
+M4.W.3 0 markers, where TR3's sign-off sample had found 194 of M4.S.2.
+runs/glu_top_final_tr4.png is drawn from this GDS by
+flow/scripts/gds_picture.py.
+
+8 State at this commit
 ======================
 
-* TR4 had finished its patch stage and was in its finish stage when this
-  record was written: no finish database, GDS, ``make check-drc-rules-top``
-  or sign-off of it exists at this commit, and its figures above are the flow's own, from two-corner
+* TR4's layout and GDS exist in its build; its clock latency reports were
+  being written when this record was made. No sign-off of TR4 has been
+  run, so the whole deck, timing in all modes, IR and the other checks are
+  not judged on it. The figures above are the flow's own, from two-corner
   sessions, except those of section 4, which come from one-corner
   sessions.
 * ``signoff run signoff/glu_top.toml --only size`` on the top's synthesis

@@ -11,7 +11,7 @@ scan capture modes.
 
 ![Partition final layout, run R14, GDS at commit cf2cdbb: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r14.png)
 
-![Top final layout, run TR3, commit d3c6475, M2 to M7](runs/glu_top_final_tr3.png)
+![Top final layout, run TR4, GDS at commit cf2cdbb with the fence edges of 5a66c03, M2 to M7](runs/glu_top_final_tr4.png)
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ which points to the record of each.
 | Partition port register skew                | at most 55.6 ps        | 44.0 ps SS, 37.0 ps TT, 37.5 ps FF         | R14, cf2cdbb |
 | Partition sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv | R14, cf2cdbb |
 | Top channels and congestion                 | at most 12 um, no overflow | 11.664 um and 11.880 um; overflow 0 at global route (centre region, R8's views) | FP3, af54687 |
-| Top detailed route                          | no violation           | 0 after the patch stage's full detailed route (seven iterations); sign-off routing and LVS pass; DRC open in one rule (M4.S.2, 194 markers in the sample, the partition stream's macro pins, mended in the stream at 67329e2 but not streamed again; TR2's M4.W.3 clear) | TR3, d3c6475 |
+| Top detailed route                          | no violation           | 0 after the patch stage's full detailed route (seven iterations); sign-off routing and LVS pass; DRC open in one rule (M4.S.2, 194 markers in the sample, the partition stream's macro pins); TR4, on the mended stream, reads M4.S.2 and M4.W.3 0 over the whole die and 0 router markers, not signed off | TR3 d3c6475, TR4 5a66c03 |
 | Top setup and hold, routed, extracted       | met at SS and FF       | `func` setup and hold met at SS, TT and FF (TR2 setup -92.6 ps); `shift` hold -9.1 ps FF and `capture` hold -25.9 ps SS at the register port | TR3, d3c6475 |
 | Scan chains                                 | at most 300, within 2% | 215 chains of 269 to 271 flops (0.7%) on the final netlists, shift and BIST simulations pass | TR2 with R13b, 2c8c5f7 |
 | Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.52% final (235.9 of 6,700.9 um2) | R14 cf2cdbb, TR3 d3c6475 |
@@ -54,13 +54,12 @@ its signal pins (commit 67329e2); the earlier recorded sign-off runs R13b
 and R13c sampled 38 of 190 windows and missed 140 markers of M4.S.2 that
 the earlier stream drew (runs/part_stream_r14.rst).
 
-The top `glu_top`, and so the engine, is **not signed off**, and has no
-finished layout of the current RTL. Run TR4 lays out the current RTL on
-R14's views and GDS from synthesis (runs/top_tr4.rst); when this was
-written it had passed its patch stage (0 router markers after its full
-detailed route, setup +1.2 ps SS and hold -15.6 ps FF on 36 endpoints as
-the flow reads them, shift hold +3.0 ps FF) and was in its finish stage,
-with no GDS, whole-die rule check or sign-off. The miss table's grant
+The top `glu_top`, and so the engine, is **not signed off**. Run TR4 lays out the current RTL on
+R14's views and GDS from synthesis to its GDS (runs/top_tr4.rst): 0
+router markers after the patch stage's full detailed route, setup +1.2 ps
+SS and hold -15.6 ps FF on 36 endpoints as the flow reads them, shift hold
++3.0 ps FF, and M4.S.2 and M4.W.3 0 over every window of its GDS; it has
+not been signed off. The miss table's grant
 rule changed after run TR3 (runs/rtl_after_freeze.rst, section 4), so
 TR3's layout and sign-off figures (commit d3c6475, runs/top_trim_tr3.rst)
 are those of the earlier RTL and partition stream. On TR3, sign-off (two
@@ -88,9 +87,10 @@ on the final netlists of TR2 and R13b and fail on their bad inputs
 
 Open:
 
-- Top layout: run TR4 (the current RTL on R14) has not finished, so
-  `make check-drc-rules-top` and the top's sign-off have not run on a
-  stream with the mended partition. Its eco stage's hold repair put a hold
+- Top sign-off: run TR4 (the current RTL on R14) has a GDS that passes
+  `make check-drc-rules-top`, but no sign-off run, so the deck's other
+  rules, timing in every mode, clocks, IR and the rest are not judged on
+  it. Its eco stage's hold repair put a hold
   cell of 195 ps at SS on the `mem_fill_id` decode paths, where about 7 ps
   of hold was short at FF (-169.2 ps setup after the eco's route); the
   trim stage's swaps read +0.7 ps after it (runs/top_tr4.rst, sections 4
