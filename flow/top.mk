@@ -123,8 +123,9 @@ $(TOP_BUILD)/7_reroute.odb: $(TOP_BUILD)/stamps/top_reroute
 	$(call run_top,reroute)
 
 # Flavour swaps that centre each column's boundary window on the routed
-# wires, hold repair in shift, and a patch of port buffers, slew and hold
-# cells with its own route
+# wires, hold repair in shift, a patch of port buffers, slew and hold cells
+# with its own route, and a mend of hold in every mode and corner with an
+# incremental route
 $(TOP_BUILD)/stamps/top_trim: $(TOP_BUILD)/7_reroute.odb FORCE
 	$(call stamp,$< $(TOP_COMMON) $(PART_VIEWS)/glu_part_FF.lib $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_trim.tcl)
 
@@ -154,7 +155,59 @@ $(TOP_BUILD)/stamps/top_patch: $(TOP_BUILD)/7_trim_shift_SS.odb FORCE
 $(TOP_BUILD)/7_patch.odb: $(TOP_BUILD)/stamps/top_patch
 	$(call run_top,patch)
 
-$(TOP_BUILD)/stamps/top_finish: $(TOP_BUILD)/7_patch.odb FORCE
+# Every mode at SS, TT and FF with the sign-off constraints, one session
+# each, on a routed stage and its extracted parasitics: the patch stage's,
+# which the mend stage reads, and the mend route's, as the flow's report of
+# all modes. A table is tab-separated (see top_mode_timing.tcl).
+TOP_MODES          := func shift capture
+TOP_TIMING_CORNERS := SS TT FF
+TOP_MODE_SDC       := $(foreach mode,$(TOP_MODES),flow/sdc/glu_top_$(mode).sdc) flow/sdc/glu_top_common.sdc
+mode_tables = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_TIMING_CORNERS),$(TOP_BUILD)/reports/timing_$(1)_$(mode)_$(corner).tsv))
+PATCH_TIMING := $(call mode_tables,7_patch)
+MEND_TIMING  := $(call mode_tables,7_mend)
+
+# run_mode_timing STAGE SPEF MODE_CORNER
+define run_mode_timing
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "openroad top_mode_timing $(1) $(3) for glu_top"
+	@DESIGN=glu_top BUILD_DIR=$(TOP_BUILD) SETTINGS=$(LAYOUT_SETTINGS) STAGE=$(1) SPEF=$(TOP_BUILD)/$(2) \
+	  MODE=$(firstword $(subst _, ,$(3))) CORNER=$(lastword $(subst _, ,$(3))) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(TOP_BUILD)/logs/timing_$(1)_$(3).log \
+	  $(FLOW_SCRIPTS)/top_mode_timing.tcl > $(TOP_BUILD)/logs/timing_$(1)_$(3).out 2>&1 \
+	  || { grep -v ODB-0227 $(TOP_BUILD)/logs/timing_$(1)_$(3).out | tail -20; rm -f $@; exit 1; }
+	@tail -1 $(TOP_BUILD)/logs/timing_$(1)_$(3).out
+endef
+
+MODE_TIMING_INPUTS = $(TOP_COMMON) $(PART_VIEWS)/glu_part_TT.lib $(PART_VIEWS)/glu_part_FF.lib \
+  $(FLOW_SCRIPTS)/top_mode_timing.tcl $(TOP_MODE_SDC)
+
+$(TOP_BUILD)/stamps/timing_7_patch: $(TOP_BUILD)/7_patch.odb FORCE
+	$(call stamp,$< $(TOP_BUILD)/patch.spef $(MODE_TIMING_INPUTS))
+
+$(TOP_BUILD)/reports/timing_7_patch_%.tsv: $(TOP_BUILD)/stamps/timing_7_patch
+	$(call run_mode_timing,7_patch,patch.spef,$*)
+
+# Hold cells for every mode and corner, and slew repair, placed
+$(TOP_BUILD)/stamps/top_mend: $(TOP_BUILD)/7_patch.odb $(PATCH_TIMING) FORCE
+	$(call stamp,$(TOP_BUILD)/7_patch.odb $(TOP_BUILD)/patch.spef $(PATCH_TIMING) $(TOP_COMMON) $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_mend.tcl)
+
+$(TOP_BUILD)/7_mend_place.odb: $(TOP_BUILD)/stamps/top_mend
+	$(call run_top,mend)
+
+# Their nets routed, incrementally
+$(TOP_BUILD)/stamps/top_mend_route: $(TOP_BUILD)/7_mend_place.odb FORCE
+	$(call stamp,$< $(TOP_BUILD)/reports/mend_nets.txt $(TOP_COMMON) $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_mend_route.tcl)
+
+$(TOP_BUILD)/7_mend.odb: $(TOP_BUILD)/stamps/top_mend_route
+	$(call run_top,mend_route)
+
+$(TOP_BUILD)/stamps/timing_7_mend: $(TOP_BUILD)/7_mend.odb FORCE
+	$(call stamp,$< $(TOP_BUILD)/mend.spef $(MODE_TIMING_INPUTS))
+
+$(TOP_BUILD)/reports/timing_7_mend_%.tsv: $(TOP_BUILD)/stamps/timing_7_mend
+	$(call run_mode_timing,7_mend,mend.spef,$*)
+
+$(TOP_BUILD)/stamps/top_finish: $(TOP_BUILD)/7_mend.odb FORCE
 	$(call stamp,$< $(TOP_COMMON) $(FLOW_SCRIPTS)/top_finish.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/top_finish
@@ -192,7 +245,7 @@ top-bumps: $(TOP_BUILD)/4_pdn.odb
 # -----------------------------------------------------------------------------
 
 .PHONY: top-synth top-scan top-floorplan top-pdn top-place top-cts top-route
-.PHONY: top-eco top-reroute top-finish top-gds top-bumps top-clocks top-layout
+.PHONY: top-eco top-reroute top-mend top-mode-timing top-finish top-gds top-bumps top-clocks top-layout
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-scan:      $(TOP_BUILD)/2_scan.odb
@@ -202,8 +255,10 @@ top-place:     $(TOP_BUILD)/5_place.odb
 top-cts:       $(TOP_BUILD)/6_cts.odb
 top-route:     $(TOP_BUILD)/7_route.odb
 top-eco:       $(TOP_BUILD)/7_eco.odb
+top-mend:      $(TOP_BUILD)/7_mend.odb
+top-mode-timing: $(MEND_TIMING)
 top-reroute:   $(TOP_BUILD)/7_reroute.odb
 top-finish:    $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
 top-clocks:    $(TOP_BUILD)/reports/clocks_SS.txt $(TOP_BUILD)/reports/clocks_FF.txt
-top-layout:    top-gds top-clocks
+top-layout:    top-gds top-clocks top-mode-timing
