@@ -566,15 +566,15 @@ database; earlier runs' areas were not kept.
      - 6,700.9
      - commits 7080ec5 to d3c6475 at 8 threads from TR2's reroute database; top multiplexer to SLVT, 22 trunk swaps, 53 shift hold cells, 23 scan_out buffers, 8 clock leaf buffers; sign-off (not recorded) open in test-mode hold, 3 slew pins and IR; record of the top boundary trim
    * - TR4
-     - top, current RTL on R14's views, patched and streamed (flow, no sign-off)
-     - +1.2 after the patch (flow)
+     - top, current RTL on R14's views, patched, mended and streamed; signed off (recorded), SIGNOFF OPEN
+     - +0.18 (sign-off, every mode and corner)
      - 0.0
-     - -15.6 FF after the patch (36 endpoints); shift +3.0 FF
+     - +2.1 (sign-off, every mode and corner); -15.6 FF after the patch, before the mend
      - 0
-     - 0 after the route stage's seven iterations; 2 after the reroute; 0 after the patch stage's full route (seven iterations)
-     - 38,144
-     - not read
-     - from synthesis at 11 threads in R14's build, commit cf2cdbb with the fence edges of 5a66c03; eco -169.2 ps at the mem_fill_id decode (hold cells); top multiplexer to SLVT, 18 and 7 trunk swaps, 86 shift hold cells, 22 scan_out buffers, 4 clock leaf buffers; GDS with M4.S.2 and M4.W.3 0 over the whole die; no sign-off; record of the top on the mended partition stream
+     - 0 after the route stage's seven iterations; 2 after the reroute; 0 after the patch stage's full route; 0 after the mend route (four iterations)
+     - 38,282
+     - 6,767.2
+     - from synthesis at 11 threads in R14's build, commit cf2cdbb with the fence edges of 5a66c03, mend stage of 120c640; eco -169.2 ps at the mem_fill_id decode (hold cells); top multiplexer to SLVT, 18 and 7 trunk swaps, 86 shift hold cells, 22 scan_out buffers, 4 clock leaf buffers; mend: 108 delay cells on 70 endpoints, 30 slew buffers; sign-off open in IR, 5 clock pins over 60 ps at TT, 1 slew pin; record of the top on the mended partition stream
    * - T9
      - top, routed and extracted
      - -758.5

@@ -31,19 +31,19 @@ glu_part-func,setup_slack_ns,0.001597
 glu_part-func,synth_cells,33685
 glu_part-func,timed_endpoints,43550
 glu_part-func,wire_length_um,413978
-glu_top,bench_cycles,3358
+glu_top,bench_cycles,3529
 glu_top,bench_hit_latency_cycles,9
 glu_top,bench_miss_issue_cycles,1
-glu_top,cell_area_um2,5892.22
-glu_top,core_area_um2,176969
-glu_top,die_area_um2,179191
-glu_top,excepted_endpoints,370
-glu_top,exceptions,23
-glu_top,hold_slack_ns,-0.795109
+glu_top,cell_area_um2,6767.2
+glu_top,core_area_um2,180336
+glu_top,die_area_um2,182602
+glu_top,excepted_endpoints,1212
+glu_top,exceptions,27
+glu_top,hold_slack_ns,0.002106
 glu_top,max_delays_ns,3.611
 glu_top,period_ns,1.111
-glu_top,power_mw,475.049
-glu_top,setup_slack_ns,-0.700728
-glu_top,synth_cells,17446
-glu_top,timed_endpoints,65561
-glu_top,wire_length_um,1.27242e+06
+glu_top,power_mw,395.217
+glu_top,setup_slack_ns,0.00018
+glu_top,synth_cells,17442
+glu_top,timed_endpoints,64935
+glu_top,wire_length_um,1.10546e+06

@@ -259,15 +259,120 @@ M4.W.3 0 markers, where TR3's sign-off sample had found 194 of M4.S.2.
 runs/glu_top_final_tr4.png is drawn from this GDS by
 flow/scripts/gds_picture.py.
 
-8 State at this commit
-======================
+8 Sign-off of the patched top
+=============================
 
-* TR4's layout and GDS exist in its build; its clock latency reports were
-  being written when this record was made. No sign-off of TR4 has been
-  run, so the whole deck, timing in all modes, IR and the other checks are
-  not judged on it. The figures above are the flow's own, from two-corner
-  sessions, except those of section 4, which come from one-corner
-  sessions.
+``signoff run -j 6 signoff/glu_top.toml`` on TR4's finish and GDS stages
+(the patch stage's database), in R14's build at commit 036df90, with the
+checks that a session end cut short run again with ``--only`` (clocks,
+sdc, constrained, exceptions, levels, rtl, mutants, faults, goals) and
+``--only drc``, each with its own ``--out``. Not recorded. Open items:
+
+* slack: hold in ``func`` -9.5 ps FF (``mem_fill_data[69]`` into
+  ``u_miss_table.port_fill_data[69]_reg``, 34 endpoints), in ``shift``
+  -7.0 ps TT and -9.6 ps FF (``reg_wdata[14]`` into
+  ``u_reg_port.hold_wdata[14]_reg``), in ``capture`` -23.9 ps SS,
+  -27.1 ps TT and -24.2 ps FF (25, 25 and 61 endpoints, the register port's
+  ``hold_*`` registers, ``port_fill_data`` and ``port_fill_beat``). Setup
+  met everywhere (+1.2 ps ``func`` SS).
+* electrical: six pins over the 0.32 ns slew limit at SS, worst
+  ``wire32382/A`` 0.369 ns, each at the end of a two-pin net of 130 to
+  160 um from a BUFx16f.
+* clocks: clock pin slew 71.0 ps at TT against 60 ps at
+  ``u_spine_port7.fill_valid_reg/CLK``, 5 of 6,210 clock pins.
+* ir: VDD 3.72% and VSS 4.15%, as on TR3.
+
+DRC passed (3 of 3 items on the deck's sample of 382 of 1,909 windows;
+the run failed only because the pending row had nothing left under it).
+Routing, LVS, crossings, equiv, rtl, mutants, sdc, constrained,
+exceptions, levels and the rest passed.
+
+In the register port's capture paths the input budget refers to the mean
+arrival of ``test_clk`` at the top's registers (0.478 ns at FF), while the
+``hold_*`` registers sit behind the register clock's delay chain (0.584 ns
+at FF), so the input needs about 106 ps of data delay there; two hold
+cells gave about 86. No stage of the flow timed capture or TT before this.
+
+9 Mend stage
+============
+
+Commit 120c640 adds the mend stage between patch and finish
+(``flow/scripts/top_mode_timing.tcl``, ``top_mend.tcl``,
+``top_mend_route.tcl``), run by ``make top-layout THREADS=11`` in R14's
+build on TR4's patch database:
+
+* Timing of every mode at SS, TT and FF with the sign-off constraints, one
+  session each (about a minute each), on the patch route's extracted wires.
+  The kit's clock gate arcs carry the condition ENA + SE, through which
+  OpenSTA passes no edge when the enable is held at 1; the sessions read
+  run-time copies of the sequential views without it. On TR4's patch and
+  final databases they read the figures of section 8 to 0.1 ps, with the
+  same endpoint counts (func FF 34, shift TT 20, shift FF 35, capture 25,
+  25 and 61) and the same slew pins.
+* Slew: 30 nets whose extracted wires gave over 288 ps at SS (the limit
+  less the eco slew margin) got a BUFx12f halfway between driver and the
+  slow loads; among them the two ``test_mode`` trees to the partitions
+  (815 and 1,448 ps, untimed by sign-off as constants) and the six pins of
+  section 8. A first try with ``repair_design`` on placement estimates
+  (the stage's first version) changed none of the six.
+* Hold: 70 endpoints under 2 ps of hold in some mode and corner got 108
+  delay cells in front of their pins (one HB4xp67 on each of 22, two HB1xp67
+  on each of 23, one to three HB2xp67 on 5, one or two BUFx2 on 20). Each endpoint's kind and count
+  is the cheapest in setup that brings every mode and corner to 10 ps with
+  15 ps of setup kept, or else the most balanced. The 39
+  ``port_fill_data`` endpoints have 58 to 114 ps of setup at SS ``func``
+  against up to 15.5 ps of hold needed at FF, and 27 of them got the
+  balanced choice (BUFx2, about 12 ps at FF and 36 ps of setup at SS).
+  ``reports/mend_cells.tsv`` lists them.
+* Placement of the 138 cells with every other cell locked, then an
+  incremental route of the 238 changed nets: 617 markers after the first
+  iteration, 0 after the fourth (2,034 s), 12 other nets rewired.
+* Timing of every mode and corner on the mended route's extraction:
+
+  - ``func``: setup +0.2, +137.0 and +209.6 ps at SS, TT and FF; hold
+    +19.6, +11.8 and +3.9 ps; one slew pin at SS and TT.
+  - ``shift``: setup +1,120.8, +1,147.9 and +1,160.1 ps; hold +19.6,
+    +11.7 and +3.0 ps; one slew pin.
+  - ``capture``: setup +565.7, +704.1 and +790.0 ps; hold +18.8, +11.8 and
+    +2.1 ps; one slew pin.
+
+  The one slew pin is ``u_reg_port.part_read_data[239]_reg/D`` (328.4 ps
+  SS), whose net was not among the 30.
+* Finish: setup +0.2 ps and hold +15.2 ps in its own report; GDS 268
+  cells; ``make check-drc-rules-top``: M4.S.2 0 and M4.W.3 0 over every
+  window (90 s at 4 threads).
+
+10 Sign-off after the mend
+==========================
+
+``signoff run -j 8 signoff/glu_top.toml --record`` at commit 120c640:
+SIGNOFF OPEN, 27 checks passed, open ir, clocks and electrical, each on
+its pending row; figures in runs/signoff.csv.
+
+* slack: 54 of 54 items; setup +0.18 ps, hold +2.1 ps over every mode and
+  corner.
+* drc: passed on the deck's sample; routing, LVS, equiv, rtl, gatesim,
+  crossings, sdc, constrained, exceptions, levels, goals, faults passed.
+* electrical: the one pin of section 9 (0.328 ns SS, 0.322 ns TT).
+* clocks: the five clock pins of section 8 (71.0 ps TT); the mend stage
+  routes no clock net and adds no clock leaf buffer.
+* ir: VDD 3.72% and VSS 4.15%, unchanged.
+* power 395.2 mW, cell area 6,767.2 um2, 38,282 cells.
+
+Flat timing (``make check-flat``, eight copies of R14's final netlist and
+parasitics) fails: ``func`` setup -27.0 ps SS (59 endpoints, worst
+``core5_rsp_ready`` into a clock gate enable of ``u_part5``), ``func``
+hold -22.5 ps FF (15 endpoints), ``shift`` hold -14.3 ps FF (2),
+``capture`` hold -4.6 ps SS (2) and -33.3 ps FF (151), the worst across
+the boundary from ``u_part1``'s ``miss_valid_q_reg`` into the miss table's
+queue push register. Sign-off on the partition views passes the same paths.
+
+11 State at this commit
+=======================
+
+* The layout signed off above is this commit's flow output (``make
+  top-layout``); runs/glu_top_final_tr4.png is the GDS of section 7, before
+  the mend stage, whose 138 cells do not show at that scale.
 * ``signoff run signoff/glu_top.toml --only size`` on the top's synthesis
   with R14's Liberty passed (17,442 cells; cells inside ``glu_part`` are
-  not counted), the check that could not run before R14's views existed.
+  not counted).

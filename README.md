@@ -11,7 +11,7 @@ scan capture modes.
 
 ![Partition final layout, run R14, GDS at commit cf2cdbb: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r14.png)
 
-![Top final layout, run TR4, GDS at commit cf2cdbb with the fence edges of 5a66c03, M2 to M7](runs/glu_top_final_tr4.png)
+![Top layout, run TR4, GDS of its patch stage at commit cf2cdbb with the fence edges of 5a66c03 (before the mend stage of 120c640), M2 to M7](runs/glu_top_final_tr4.png)
 
 ## Targets and results
 
@@ -33,13 +33,13 @@ which points to the record of each.
 | Partition port register skew                | at most 55.6 ps        | 44.0 ps SS, 37.0 ps TT, 37.5 ps FF         | R14, cf2cdbb |
 | Partition sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv | R14, cf2cdbb |
 | Top channels and congestion                 | at most 12 um, no overflow | 11.664 um and 11.880 um; overflow 0 at global route (centre region, R8's views) | FP3, af54687 |
-| Top detailed route                          | no violation           | 0 after the patch stage's full detailed route (seven iterations); sign-off routing and LVS pass; DRC open in one rule (M4.S.2, 194 markers in the sample, the partition stream's macro pins); TR4, on the mended stream, reads M4.S.2 and M4.W.3 0 over the whole die and 0 router markers, not signed off | TR3 d3c6475, TR4 5a66c03 |
-| Top setup and hold, routed, extracted       | met at SS and FF       | `func` setup and hold met at SS, TT and FF (TR2 setup -92.6 ps); `shift` hold -9.1 ps FF and `capture` hold -25.9 ps SS at the register port | TR3, d3c6475 |
+| Top detailed route                          | no violation           | 0 markers after the mend stage's incremental route; sign-off routing, LVS and DRC (sample of 382 of 1,909 windows) pass; M4.S.2 and M4.W.3 0 over the whole GDS (`make check-drc-rules-top`) | TR4, 120c640 |
+| Top setup and hold, routed, extracted       | met at SS and FF       | met in `func`, `shift` and `capture` at SS, TT and FF (sign-off): setup +0.18 ps, hold +2.1 ps | TR4, 120c640 |
 | Scan chains                                 | at most 300, within 2% | 215 chains of 269 to 271 flops (0.7%) on the final netlists, shift and BIST simulations pass | TR2 with R13b, 2c8c5f7 |
-| Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.52% final (235.9 of 6,700.9 um2) | R14 cf2cdbb, TR3 d3c6475 |
+| Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.52% final (235.9 of 6,700.9 um2; TR4's figure not read) | R14 cf2cdbb, TR3 d3c6475 |
 | SLVT share                                  | at most 32% of cells   | partition 4.79% final (2,027 of 42,342 cells), top 5.1% final (1,932 of 38,016, fill and decap not counted) | R14 cf2cdbb, TR3 d3c6475 |
-| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.396% `func`, 0.090% `shift`; top 3.72% and 4.15% `func` (TR3 as TR2), 3.71% and 4.14% `shift` (TR2), a miss in fact as well (section 9 of the TR3 record); excerpts in runs/ir/ | R14 cf2cdbb, TR3 d3c6475, TR2 2c8c5f7 |
-| Flat timing across the hierarchy            | met at SS and FF       | `func` setup -17.8 ps SS, hold -11.9 ps FF; `shift` hold -15.6 ps FF; `capture` hold -48.8 ps SS (TR2 -92.3, -40.3, -42.6, -67.1) | TR3 with R13b, d3c6475 |
+| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.396% `func`, 0.090% `shift`; top 3.72% and 4.15% `func` (TR4 as TR3 and TR2), 3.71% and 4.14% `shift` (TR2), a miss in fact as well (section 9 of the TR3 record); excerpts in runs/ir/ | R14 cf2cdbb, TR4 120c640, TR2 2c8c5f7 |
+| Flat timing across the hierarchy            | met at SS and FF       | `func` setup -27.0 ps SS, hold -22.5 ps FF; `shift` hold -14.3 ps FF; `capture` hold -4.6 ps SS and -33.3 ps FF | TR4 with R14, 120c640 |
 
 ## Status
 
@@ -50,27 +50,17 @@ with the current partition inputs (GDS and sign-off at commit cf2cdbb):
 SIGNOFF PASS with 28 checks passing, its figures in runs/signoff.csv.
 `make check-drc-rules-part` reads 0 markers of M4.S.2 and M4.W.3 over every
 window of its GDS, whose stream cuts the fake SRAM's supply strips back from
-its signal pins (commit 67329e2); the earlier recorded sign-off runs R13b
-and R13c sampled 38 of 190 windows and missed 140 markers of M4.S.2 that
-the earlier stream drew (runs/part_stream_r14.rst).
+its signal pins (commit 67329e2).
 
-The top `glu_top`, and so the engine, is **not signed off**. Run TR4 lays out the current RTL on
-R14's views and GDS from synthesis to its GDS (runs/top_tr4.rst): 0
-router markers after the patch stage's full detailed route, setup +1.2 ps
-SS and hold -15.6 ps FF on 36 endpoints as the flow reads them, shift hold
-+3.0 ps FF, and M4.S.2 and M4.W.3 0 over every window of its GDS; it has
-not been signed off. The miss table's grant
-rule changed after run TR3 (runs/rtl_after_freeze.rst, section 4), so
-TR3's layout and sign-off figures (commit d3c6475, runs/top_trim_tr3.rst)
-are those of the earlier RTL and partition stream. On TR3, sign-off (two
-runs of its own, not recorded) passed routing, LVS, power, gate-level,
-crossings and timing in `func` at every corner; hold in `shift` and
-`capture` at the register port, three slew pins, one DRC rule (M4.S.2, the
-partition's macro pins, which R14's stream mends) and IR stayed open, and
-its clocks, exceptions, constrained, sdc and levels checks had not
-finished. The new RTL passes the top's lock, design, bench, coverage and
-size checks, its mutants (100% and 95%) and its fault entry. Each open item
-stands in `signoff/pending` with its best figure and cause.
+The top `glu_top`, and so the engine, is **not signed off**. Run TR4 lays
+out the current RTL on R14's views and GDS from synthesis to GDS, through
+the mend stage of commit 120c640 (runs/top_tr4.rst, sections 8 to 10), and
+its recorded sign-off at that commit is SIGNOFF OPEN: 27 checks pass,
+timing among them (setup +0.18 ps, hold +2.1 ps in every mode at SS, TT
+and FF), with DRC, routing and LVS; IR drop (3.72% and 4.15% against
+1.8%), clock pin slew (5 of 6,210 pins at 71.0 ps against 60 ps at TT)
+and one data pin's slew (0.328 ns against 0.32 ns) stay open, each on its
+row in `signoff/pending`. The figures are in runs/signoff.csv.
 
 Done: the specification, interface and review documents; the protocol and
 reference models; the full RTL of both levels, frozen at commit 13ab9d1
@@ -87,24 +77,24 @@ on the final netlists of TR2 and R13b and fail on their bad inputs
 
 Open:
 
-- Top sign-off: run TR4 (the current RTL on R14) has a GDS that passes
-  `make check-drc-rules-top`, but no sign-off run, so the deck's other
-  rules, timing in every mode, clocks, IR and the rest are not judged on
-  it. Its eco stage's hold repair put a hold
-  cell of 195 ps at SS on the `mem_fill_id` decode paths, where about 7 ps
-  of hold was short at FF (-169.2 ps setup after the eco's route); the
-  trim stage's swaps read +0.7 ps after it (runs/top_tr4.rst, sections 4
-  and 5). Its flow figures end with hold -15.6 ps at FF on 36 endpoints.
+- Top clocks: five clock pins at 71.0 ps of slew at TT against 60 ps
+  (`u_spine_port7.fill_valid_reg/CLK` the worst). The patch stage gives
+  slow clock pins leaf buffers from the trim stage's wires, and its full
+  detailed route then moves the wires; the mend stage adds no clock leaf
+  buffer yet.
+- Top electrical: one pin over the slew limit after the mend route
+  (`u_reg_port.part_read_data[239]_reg/D`, 0.328 ns at SS), whose net was
+  not among the 30 that the mend stage buffered.
+- Top setup is met by 0.18 ps at SS in `func`, and 27 of the miss table's
+  `port_fill_data` endpoints sit in a window of about 60 ps between SS
+  setup and FF hold, where the mend stage took its balanced choice.
+- The top eco stage's hold repair put a hold cell of 195 ps at SS on the
+  `mem_fill_id` decode paths, where about 7 ps of hold was short at FF
+  (runs/top_tr4.rst, section 4); later stages absorbed it.
 - Partition: hold is met by 0.98 ps at FF on one scan hop (run R14), which
   leaves almost no margin for flat timing. The partition's eco route stops
   on DRT-1231 in its first try; the second try, after unwiring that pin's
   net, leaves 564 router markers, which sign-off passes.
-- Top slack (TR3): hold in `shift` misses by 9.1 ps at FF at the register
-  port crossings after the patch stage's full route, and in `capture` by
-  25.9 ps at SS from the `reg_wdata` ports, a mode that the flow does not
-  time. The core-input windows into the partitions are a few ps wide
-  (column 2 at -0.7 ps setup and 0.0 ps hold, as the flow reads them).
-- Top electrical: three slew pins after the full route (worst 0.369 ns).
 - Top IR drop: 3.72% and 4.15% against 1.8%. The solver feeds each
   partition at its centre, and a study with the partition's own load map
   reads 2.37% and 2.26% at the top's landings, so the top misses its share
@@ -115,9 +105,9 @@ Open:
   path and their input hold checks no partition derate, so the top's
   sign-off reads hold across the boundary up to 58 ps better than flat
   timing (TR2). An early view per corner is not yet built by the flow.
-- Flat timing fails on TR3 with R13b: func setup -17.8 ps at SS and hold
-  -11.9 ps at FF at column 2's core ports, shift hold -15.6 ps at FF,
-  capture hold -48.8 ps at SS at the `reg_wdata` ports.
+- Flat timing fails on TR4 with R14: `func` setup -27.0 ps at SS and
+  hold -22.5 ps at FF at the partitions' core and miss ports, `shift` hold
+  -14.3 ps at FF, `capture` hold -33.3 ps at FF.
 - The release run from a clean clone and `signoff run --release` have not
   been made, and no release is named.
 - Three partition mutants and one top mutant survive within the bars; the
@@ -136,7 +126,9 @@ mutants` at both levels, the partition flow through placement with its
 floorplan check, and `signoff run --early` at both levels.
 
 `make part-final` builds the partition to its GDS and views (the stages synthesis, scan, floorplan, pdn, place, cts, route, eco, swap and finish), `make
-top-layout` the top on those views, `make handoff` the hand-off views with
+top-layout` the top on those views (synthesis, scan, floorplan, pdn, place,
+cts, route, eco, reroute, trim, shift hold, patch, mend with its timing of
+every mode at SS, TT and FF, finish and GDS), `make handoff` the hand-off views with
 their manifest, and `make signoff` both levels, their sign-off runs and
 the project's own checks. `make check-drc-rules-part` and
 `check-drc-rules-top` run chosen rules of the flow's KLayout deck
