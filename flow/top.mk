@@ -124,8 +124,9 @@ $(TOP_BUILD)/7_reroute.odb: $(TOP_BUILD)/stamps/top_reroute
 
 # Flavour swaps that centre each column's boundary window on the routed
 # wires, hold repair in shift, a patch of port buffers, slew and hold cells
-# with its own route, and a mend of hold in every mode and corner with an
-# incremental route
+# with its own route, a mend of hold in every mode and corner with an
+# incremental route, a boundary stage on flat timing with another, and a
+# last hold and slew fixup with a third
 $(TOP_BUILD)/stamps/top_trim: $(TOP_BUILD)/7_reroute.odb FORCE
 	$(call stamp,$< $(TOP_COMMON) $(PART_VIEWS)/glu_part_FF.lib $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_trim.tcl)
 
@@ -157,14 +158,18 @@ $(TOP_BUILD)/7_patch.odb: $(TOP_BUILD)/stamps/top_patch
 
 # Every mode at SS, TT and FF with the sign-off constraints, one session
 # each, on a routed stage and its extracted parasitics: the patch stage's,
-# which the mend stage reads, and the mend route's, as the flow's report of
-# all modes. A table is tab-separated (see top_mode_timing.tcl).
+# which the mend stage reads, the mend route's, which the boundary stage
+# reads, the boundary route's, which the fixup stage reads, and the fixup
+# route's, as the flow's report of all modes. A table is tab-separated (see
+# top_mode_timing.tcl).
 TOP_MODES          := func shift capture
 TOP_TIMING_CORNERS := SS TT FF
 TOP_MODE_SDC       := $(foreach mode,$(TOP_MODES),flow/sdc/glu_top_$(mode).sdc) flow/sdc/glu_top_common.sdc
 mode_tables = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_TIMING_CORNERS),$(TOP_BUILD)/reports/timing_$(1)_$(mode)_$(corner).tsv))
 PATCH_TIMING := $(call mode_tables,7_patch)
 MEND_TIMING  := $(call mode_tables,7_mend)
+BOUND_TIMING := $(call mode_tables,7_bound)
+FIXUP_TIMING := $(call mode_tables,7_fixup)
 
 # run_mode_timing STAGE SPEF MODE_CORNER
 define run_mode_timing
@@ -207,7 +212,80 @@ $(TOP_BUILD)/stamps/timing_7_mend: $(TOP_BUILD)/7_mend.odb FORCE
 $(TOP_BUILD)/reports/timing_7_mend_%.tsv: $(TOP_BUILD)/stamps/timing_7_mend
 	$(call run_mode_timing,7_mend,mend.spef,$*)
 
-$(TOP_BUILD)/stamps/top_finish: $(TOP_BUILD)/7_mend.odb FORCE
+# Flat timing tables of the mend stage for the boundary stage: its netlist
+# with eight copies of the partition's final netlist and parasitics, read by
+# the flat timing check (scripts/flat_timing.tcl) one corner and mode a
+# session, with top_flat_tables.tcl writing the table. A table is written
+# whether the check passes or fails; a session that cannot read its inputs
+# or stops before its table fails.
+FLAT_CORNERS     := SS FF
+FLAT_PART_V      ?= build/glu_part/final.v
+flat_tables = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/flat_$(1)_$(corner)_$(mode).tsv))
+FLAT_MEND        := $(call flat_tables,7_mend)
+FLAT_TABLE_INPUTS = $(FLAT_PART_V) build/glu_part/final_SS.spef build/glu_part/final_FF.spef \
+  scripts/flat_timing.tcl $(FLOW_SCRIPTS)/top_flat_tables.tcl $(TOP_MODE_SDC)
+
+$(TOP_BUILD)/7_%.v: $(TOP_BUILD)/7_%.odb $(FLOW_SCRIPTS)/top_netlist.tcl
+	@DESIGN=glu_top BUILD_DIR=$(TOP_BUILD) SETTINGS=$(LAYOUT_SETTINGS) STAGE=7_$* \
+	  $(OPENROAD) -exit -no_init -threads 1 -log $(TOP_BUILD)/logs/netlist_7_$*.log \
+	  $(FLOW_SCRIPTS)/top_netlist.tcl > /dev/null || { tail -5 $(TOP_BUILD)/logs/netlist_7_$*.log; rm -f $@; exit 1; }
+
+# run_flat_tables STAGE SPEF CORNER_MODE
+define run_flat_tables
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/flat/$(1)
+	@echo "sta flat timing tables $(1) $(3) for glu_top"
+	@status=0; log=$(TOP_BUILD)/logs/flat_$(1)_$(3).log; \
+	FLAT_CORNER=$(firstword $(subst _, ,$(3))) FLAT_MODE=$(lastword $(subst _, ,$(3))) \
+	FLAT_TOP_V=$(TOP_BUILD)/$(1).v FLAT_PART_V=$(FLAT_PART_V) FLAT_TOP_SPEF=$(TOP_BUILD)/$(2) \
+	FLAT_PART_SPEF=build/glu_part/final_$(firstword $(subst _, ,$(3))).spef FLAT_REPORTS=$(TOP_BUILD)/flat/$(1) \
+	FLAT_CASE=$(FLOW_SCRIPTS)/top_flat_tables.tcl FLAT_TABLE=$@ \
+	  $(STA) -exit -no_init -threads $(FLOW_THREADS) scripts/flat_timing.tcl > $$log 2>&1 || status=$$?; \
+	if [ $$status -gt 1 ] || grep -q '^FAIL input' $$log || ! tail -1 $@ 2>/dev/null | grep -q '^end'; then \
+	  grep -E '^(FAIL|FLAT)' $$log | tail -5; rm -f $@; exit 1; fi; \
+	grep -E '^(PASS|FAIL) flat_(setup|hold)' $$log
+endef
+
+$(TOP_BUILD)/stamps/flat_7_mend: $(TOP_BUILD)/7_mend.v FORCE
+	$(call stamp,$< $(TOP_BUILD)/mend.spef $(FLAT_TABLE_INPUTS))
+
+$(TOP_BUILD)/reports/flat_7_mend_%.tsv: $(TOP_BUILD)/stamps/flat_7_mend
+	$(call run_flat_tables,7_mend,mend.spef,$*)
+
+# Boundary hold cells from the flat tables and the views' tables, clock leaf
+# buffers and slew repair, placed; then their nets routed, incrementally
+$(TOP_BUILD)/stamps/top_bound: $(TOP_BUILD)/7_mend.odb $(MEND_TIMING) $(FLAT_MEND) FORCE
+	$(call stamp,$(TOP_BUILD)/7_mend.odb $(TOP_BUILD)/mend.spef $(MEND_TIMING) $(FLAT_MEND) $(TOP_COMMON) $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_bound.tcl)
+
+$(TOP_BUILD)/7_bound_place.odb: $(TOP_BUILD)/stamps/top_bound
+	$(call run_top,bound)
+
+$(TOP_BUILD)/stamps/top_bound_route: $(TOP_BUILD)/7_bound_place.odb FORCE
+	$(call stamp,$< $(TOP_BUILD)/reports/bound_nets.txt $(TOP_COMMON) $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_bound_route.tcl)
+
+$(TOP_BUILD)/7_bound.odb: $(TOP_BUILD)/stamps/top_bound_route
+	$(call run_top,bound_route)
+
+$(TOP_BUILD)/stamps/timing_7_bound: $(TOP_BUILD)/7_bound.odb FORCE
+	$(call stamp,$< $(TOP_BUILD)/bound.spef $(MODE_TIMING_INPUTS))
+
+$(TOP_BUILD)/reports/timing_7_bound_%.tsv: $(TOP_BUILD)/stamps/timing_7_bound
+	$(call run_mode_timing,7_bound,bound.spef,$*)
+
+# The last hold and slew repair, on the boundary route's timing, placed and
+# routed incrementally in one session
+$(TOP_BUILD)/stamps/top_fixup: $(TOP_BUILD)/7_bound.odb $(BOUND_TIMING) FORCE
+	$(call stamp,$(TOP_BUILD)/7_bound.odb $(TOP_BUILD)/bound.spef $(BOUND_TIMING) $(TOP_COMMON) $(BACKEND_TCL) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/top_trim_common.tcl $(FLOW_SCRIPTS)/top_fixup.tcl)
+
+$(TOP_BUILD)/7_fixup.odb: $(TOP_BUILD)/stamps/top_fixup
+	$(call run_top,fixup)
+
+$(TOP_BUILD)/stamps/timing_7_fixup: $(TOP_BUILD)/7_fixup.odb FORCE
+	$(call stamp,$< $(TOP_BUILD)/fixup.spef $(MODE_TIMING_INPUTS))
+
+$(TOP_BUILD)/reports/timing_7_fixup_%.tsv: $(TOP_BUILD)/stamps/timing_7_fixup
+	$(call run_mode_timing,7_fixup,fixup.spef,$*)
+
+$(TOP_BUILD)/stamps/top_finish: $(TOP_BUILD)/7_fixup.odb FORCE
 	$(call stamp,$< $(TOP_COMMON) $(FLOW_SCRIPTS)/top_finish.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/top_finish
@@ -245,7 +323,7 @@ top-bumps: $(TOP_BUILD)/4_pdn.odb
 # -----------------------------------------------------------------------------
 
 .PHONY: top-synth top-scan top-floorplan top-pdn top-place top-cts top-route
-.PHONY: top-eco top-reroute top-mend top-mode-timing top-finish top-gds top-bumps top-clocks top-layout
+.PHONY: top-eco top-reroute top-mend top-bound top-fixup top-mode-timing top-finish top-gds top-bumps top-clocks top-layout
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-scan:      $(TOP_BUILD)/2_scan.odb
@@ -256,7 +334,9 @@ top-cts:       $(TOP_BUILD)/6_cts.odb
 top-route:     $(TOP_BUILD)/7_route.odb
 top-eco:       $(TOP_BUILD)/7_eco.odb
 top-mend:      $(TOP_BUILD)/7_mend.odb
-top-mode-timing: $(MEND_TIMING)
+top-bound:     $(TOP_BUILD)/7_bound.odb
+top-fixup:     $(TOP_BUILD)/7_fixup.odb
+top-mode-timing: $(FIXUP_TIMING)
 top-reroute:   $(TOP_BUILD)/7_reroute.odb
 top-finish:    $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds

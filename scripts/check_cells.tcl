@@ -9,9 +9,13 @@
 #                   they are physical-only and never counted. Macros (BLOCK)
 #                   and hardened partitions are not cells of this level.
 #   SLVT cell       a standard cell whose master ends in _ASAP7_75t_SL
-#   hold buffer     a standard cell that repair_timing -hold inserted. It
-#                   names each one hold<N> (OpenROAD 26Q2, seen in a trial
-#                   repair), so the name decides and the master does not.
+#   hold buffer     a standard cell that repair_timing -hold inserted, or
+#                   a delay cell that a top stage put in front of a pin for
+#                   hold. repair_timing names each one hold<N> (OpenROAD
+#                   26Q2, seen in a trial repair), and the top's mend and
+#                   boundary stages name theirs mend_hold<N> and
+#                   bound_hold<N>, so the name decides and the master does
+#                   not.
 #   cell area       the summed master area of all standard cells
 
 set slvt_max_pct 32.0
@@ -63,7 +67,7 @@ foreach inst [$block getInsts] {
   incr cells
   set area [expr {$area + $cell_area}]
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^((mend|bound)_)?hold[0-9]+$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $cell_area}]
   } elseif {[string match HB* [$master getName]]} {

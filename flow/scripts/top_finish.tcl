@@ -5,7 +5,7 @@
 source flow/scripts/top_common.tcl
 
 load_top_libraries
-read_db $build/7_mend.odb
+read_db $build/7_fixup.odb
 set ::clock_tree_built 1
 read_constraints [list $sdc_flow]
 set_propagated_clock [all_clocks]

@@ -128,7 +128,8 @@ floorplan check, and `signoff run --early` at both levels.
 `make part-final` builds the partition to its GDS and views (the stages synthesis, scan, floorplan, pdn, place, cts, route, eco, swap and finish), `make
 top-layout` the top on those views (synthesis, scan, floorplan, pdn, place,
 cts, route, eco, reroute, trim, shift hold, patch, mend with its timing of
-every mode at SS, TT and FF, finish and GDS), `make handoff` the hand-off views with
+every mode at SS, TT and FF, the boundary stage with flat timing of the
+mended top in every mode at SS and FF, finish and GDS), `make handoff` the hand-off views with
 their manifest, and `make signoff` both levels, their sign-off runs and
 the project's own checks. `make check-drc-rules-part` and
 `check-drc-rules-top` run chosen rules of the flow's KLayout deck
