@@ -566,15 +566,15 @@ database; earlier runs' areas were not kept.
      - 6,700.9
      - commits 7080ec5 to d3c6475 at 8 threads from TR2's reroute database; top multiplexer to SLVT, 22 trunk swaps, 53 shift hold cells, 23 scan_out buffers, 8 clock leaf buffers; sign-off (not recorded) open in test-mode hold, 3 slew pins and IR; record of the top boundary trim
    * - TR4
-     - top, current RTL on R14's views, patched, mended and streamed; signed off (recorded), SIGNOFF OPEN
-     - +0.18 (sign-off, every mode and corner)
+     - top, current RTL on R14's views, patched, mended, boundary and fixup stages, streamed; signed off (recorded), SIGNOFF OPEN in IR only
+     - +0.18 (sign-off, every mode and corner); flat -25.3 SS
      - 0.0
-     - +2.1 (sign-off, every mode and corner); -15.6 FF after the patch, before the mend
+     - +1.5 (sign-off, every mode and corner); -15.6 FF after the patch, before the mend; flat -9.2 FF
      - 0
-     - 0 after the route stage's seven iterations; 2 after the reroute; 0 after the patch stage's full route; 0 after the mend route (four iterations)
-     - 38,282
-     - 6,767.2
-     - from synthesis at 11 threads in R14's build, commit cf2cdbb with the fence edges of 5a66c03, mend stage of 120c640; eco -169.2 ps at the mem_fill_id decode (hold cells); top multiplexer to SLVT, 18 and 7 trunk swaps, 86 shift hold cells, 22 scan_out buffers, 4 clock leaf buffers; mend: 108 delay cells on 70 endpoints, 30 slew buffers; sign-off open in IR, 5 clock pins over 60 ps at TT, 1 slew pin; record of the top on the mended partition stream
+     - 0 after the route stage's seven iterations; 2 after the reroute; 0 after the patch stage's full route; 0 after the mend, boundary and fixup routes
+     - 38,626
+     - 6,787.1
+     - from synthesis at 11 threads in R14's build, commit cf2cdbb with the fence edges of 5a66c03, mend stage of 120c640, boundary and fixup stages of 18316e3; eco -169.2 ps at the mem_fill_id decode (hold cells); top multiplexer to SLVT, 18 and 7 trunk swaps, 86 shift hold cells, 22 scan_out buffers, 4 clock leaf buffers; mend: 108 delay cells on 70 endpoints, 30 slew buffers; boundary: 200 delay cells on 199 repair pins from flat timing, 5 clock leaf buffers, 2 slew buffers; fixup: 3 delay cells, 12 slew buffers; flat timing after the fixup: func setup -25.3 ps SS, func hold -4.8 ps FF, shift met, capture hold +8.1 ps SS and -9.2 ps FF; record of the top on the mended partition stream
    * - T9
      - top, routed and extracted
      - -758.5

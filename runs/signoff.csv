@@ -34,16 +34,16 @@ glu_part-func,wire_length_um,413978
 glu_top,bench_cycles,3529
 glu_top,bench_hit_latency_cycles,9
 glu_top,bench_miss_issue_cycles,1
-glu_top,cell_area_um2,6767.2
+glu_top,cell_area_um2,6787.05
 glu_top,core_area_um2,180336
 glu_top,die_area_um2,182602
 glu_top,excepted_endpoints,1212
 glu_top,exceptions,27
-glu_top,hold_slack_ns,0.002106
+glu_top,hold_slack_ns,0.001471
 glu_top,max_delays_ns,3.611
 glu_top,period_ns,1.111
-glu_top,power_mw,395.217
+glu_top,power_mw,395.279
 glu_top,setup_slack_ns,0.00018
 glu_top,synth_cells,17442
 glu_top,timed_endpoints,64935
-glu_top,wire_length_um,1.10546e+06
+glu_top,wire_length_um,1.10554e+06

@@ -367,12 +367,173 @@ hold -22.5 ps FF (15 endpoints), ``shift`` hold -14.3 ps FF (2),
 the boundary from ``u_part1``'s ``miss_valid_q_reg`` into the miss table's
 queue push register. Sign-off on the partition views passes the same paths.
 
-11 State at this commit
+11 Boundary stage
+=================
+
+The flat timing check of section 10 reads the boundary on the partitions'
+own cells, wires and derates, and with the port budgets' reference taken
+over every register, where the flow's stages and sign-off read it through
+the partition views. The boundary stage (``flow/scripts/top_bound.tcl``,
+``top_bound_route.tcl``, ``top_flat_tables.tcl``, ``top_netlist.tcl``,
+commit 18316e3) repairs hold against both, run by ``make top-layout`` on
+the mend route:
+
+* Flat tables: the mend database's netlist with eight copies of R14's
+  final netlist and parasitics, timed by the flat check itself
+  (``scripts/flat_timing.tcl`` with ``top_flat_tables.tcl`` through its
+  case hook), one session for each mode at SS and FF (about 12 minutes
+  each, three at a time at 5 threads). Each table gives the worst setup and
+  hold slack at every repair pin under 30 ps of hold or 150 ps of setup: a
+  top endpoint's own pin, or for a path that ends inside a copy, the
+  copy's input pin that the path last crosses. The tables read the check's
+  figures of section 10: ``func`` setup -27.0 ps SS and hold -22.5 ps FF,
+  ``shift`` hold -14.3 ps FF, ``capture`` hold -4.6 ps SS and -33.3 ps FF.
+* Hold: 244 repair pins under 2 ps of hold in a flat or view table; each
+  gets the kind and count of delay cell that costs setup least while it
+  brings every table to 5 ps with 10 ps of setup kept in both, else the one
+  whose worse side is best, and none that would leave a view table short.
+  199 pins got 200 cells (194 single BUFx2, one pair, two HB2xp67 on
+  ``u_reg_port.port_state[0]`` and ``u_spine_port4.credit_count[0]``, two
+  HB4xp67 on the miss table's queue push registers 1 and 5, at -33.3 and
+  -32.1 ps): 69 top endpoints, 59 of them ``port_fill_data``, and 130
+  partition pins, 111 of them ``req_addr`` of ``u_part1`` and ``u_part5``
+  at up to -2.4 ps in ``capture`` at FF. 45 pins, 41 of them
+  ``port_fill_data`` with 28 to 53 ps of flat setup at SS, took no cell,
+  and 90 pins are short of the margin or the keep
+  (``reports/bound_cells.tsv``).
+* Setup: 15 repair pins read negative flat setup at SS, the worst
+  ``u_part5/rsp_ready`` (-27.0 ps) and ``u_part1/rsp_ready`` (-26.4 ps)
+  into the copies' clock gate enables. The stage may take out a hold buffer
+  on the fanout-free chain ahead of such a pin where that raises the pin's
+  worse side, keeps every view hold at zero or more and makes no hold
+  slack negative or worse. It took out none: at ``u_part1/rsp_ready`` flat
+  hold reads -6.4 ps (``func``) and -9.3 ps (``capture``) at FF and the
+  views +8.1 ps, against 19.1 ps at SS for its hold buffer
+  (``reports/bound_setup.tsv``). The pin's flat setup at SS and hold at FF
+  sum to -32.8 ps, so no delay on the top's side of it meets both.
+* Clock pins: five leaf buffers for 15 clock pins over 57 ps at SS on the
+  mend route's wires, among them the five of section 10
+  (``u_spine_port7.fill_valid_reg/CLK`` at 74.7 ps SS).
+* Slew: two nets over 288 ps at SS got a buffer. The scan matched each pin
+  by a name pattern built from the database's name, which keeps a bus bit's
+  brackets escaped, and so read no pin of such an instance; the mend
+  stage's scan has the same fault, which is why it missed
+  ``u_reg_port.part_read_data[239]_reg/D``.
+* Placement of the 207 cells with every other cell locked; incremental
+  route of the 413 changed nets: 480 markers after the first iteration,
+  0 at the end (2,599 s), 27 other nets rewired.
+* Timing on the boundary route's extraction, every mode at SS, TT and FF:
+  setup +0.2 ps SS ``func``; hold +19.6 / +11.8 ps at SS / TT and -6.2 ps
+  at FF in every mode, at ``fill_data[1756]_reg/SI``, a register behind one
+  of the clock gates that got a leaf buffer; the one slew pin of section 9
+  at 328.4 ps SS. A session outside the flow (``top_mode_timing.tcl`` at TT
+  with a report of register clock pins) read no clock pin over 55 ps at TT.
+
+12 Fixup stage
+==============
+
+``flow/scripts/top_fixup.tcl`` reads the boundary route's timing of every
+mode at SS, TT and FF and repairs it in one session, run by ``make
+top-layout`` (commit 18316e3):
+
+* Hold: 3 endpoints under 2 ps, ``fill_data[1756]_reg/SI`` at -6.2 ps FF
+  (one HB2xp67) and ``fill_data[1777]_reg/D`` and ``fill_data[1784]_reg/D``
+  at +0.1 and +1.3 ps (one BUFx2 each), chosen for 5 ps of hold with 15 ps
+  of setup kept (``reports/fixup_cells.tsv``).
+* Slew: the scan takes the database's escapes off a bus bit's brackets
+  before it matches the name, and looks a partition's bus bit up among its
+  instance's pins; it read 69,039 load pins and buffered 12 nets over
+  288 ps at SS, ``u_reg_port.part_read_data[239]_reg/D`` (328 ps) among
+  them, the other 11 at 288 to 303 ps.
+* Placement of the 15 cells; incremental route of 30 nets: 0 markers after
+  the last iteration (2,484 s), 4 other nets rewired.
+* Timing on the fixup route's extraction, every mode at SS, TT and FF:
+  setup +0.2 ps SS ``func``, +135.1 ps TT and +208.8 ps FF; hold +19.2,
+  +11.7 and +1.5 ps at SS, TT and FF in every mode; no slew pin over.
+* Finish and GDS (268 cells) at the same commit.
+
+13 Sign-off after the fixup
+==========================
+
+``signoff run -j 8 signoff/glu_top.toml --record`` at commit 18316e3 on
+the fixup stage's finish and GDS: SIGNOFF OPEN, 29 checks passed, open ir
+only; figures in runs/signoff.csv.
+
+* slack: 54 of 54 items; setup +0.18 ps, hold +1.471 ps over every mode
+  and corner.
+* electrical: 19 of 19 items, the pin of section 9 among them.
+* clocks: 18 of 18 items; the five pins of section 8 pass after the
+  boundary stage's leaf buffers.
+* drc: 3 of 3 items on the deck's sample; routing, LVS, equiv, rtl,
+  gatesim, crossings, sdc, constrained, exceptions, levels, goals and
+  faults passed.
+* ir: VDD 3.7179% at ``u_part0`` and VSS 4.155% at ``u_part5`` against
+  1.8%, as before the two stages.
+* power 395.279 mW, cell area 6,787.05 um2, 38,626 placed cells, wire
+  length 1.10554e6 um, 463,452 vias.
+
+Flat timing (``make check-flat CHECK_THREADS=2``, eight copies of R14's
+final netlist and parasitics on the fixup route) fails:
+
+* ``func``: setup -25.3 ps SS (39 endpoints, worst ``core5_rsp_ready``
+  into a clock gate enable of ``u_part5``); hold -4.8 ps FF (8 endpoints,
+  worst ``core1_rsp_ready`` into
+  ``u_part1/u_rsp_queue.data[0][260]_reg``).
+* ``shift``: met at SS and FF (hold +1.0 ps FF).
+* ``capture``: hold +8.1 ps SS (met) and -9.2 ps FF (61 endpoints, the
+  same ``core1_rsp_ready`` path).
+
+Against the figures listed for TR3 (``func`` setup -17.8 ps SS, ``func``
+hold -11.9 ps FF, ``capture`` hold -29.7 ps FF), every figure is better
+except ``func`` setup. The remaining misses are at the ``rsp_ready`` pins
+of section 11, whose flat setup at SS and hold at FF sum negative, so no
+delay on the top's side of the pin meets both.
+
+14 Own checks on the final netlists
+===================================
+
+Each check was run by its make target at commit 18316e3 on the final
+files of TR4 (fixup stage) and R14:
+
+* ``make check-cells-part``: passes; hold buffers 3.69% of cell area
+  (225.7 of 6,108.3 um2), SLVT 4.98% of cells (2,027 of 40,704).
+* ``make check-cells-top``: passes; hold buffers 4.11% (278.7 of
+  6,787.1 um2; 2,820 hold buffers, the mend and boundary stages' delay
+  cells counted; 621 other delay cells not counted), SLVT 4.45% (1,717 of
+  38,626).
+* ``make check-chains-part``: passes; 24 chains, 6,493 flops, 270 to 271
+  flops a chain (0.4%).
+* ``make check-chains``: passes; 215 chains, 58,145 flops, 269 to 271
+  (0.7%), 5 lockup latches.
+* ``make check-shift-part``: passes.
+* ``make check-shift``: passes; 215 chains, 4 phases, 6 roots skewed
+  (803 s, 5.6 GB).
+* ``make check-bist``: passes; 80 macros, 5,180 to 5,558 cycles (409 s,
+  5.6 GB).
+* On the same netlists the BIST check and the engine shift check fail on
+  their bad inputs (``make selftest-bist``, ``selftest-shift-engine-broken``);
+  the shift check's other bad inputs (lockup, phase) were not run again.
+* ``make check-drc-rules-top``: M4.S.2 0 and M4.W.3 0 over every window.
+* ``make check-floorplan-top`` fails: the region between ``u_part1`` and
+  ``u_part2`` (and ``u_part5`` and ``u_part6``) is 49.788 um against
+  49.680 um, as on the floorplan stage; and the pin edge check finds that
+  ``scan_in[156]`` reaches no partition pin through its port buffer and
+  the BUFx16f (``wire36638``) that a repair stage put after it, which it
+  also reads on the mend and boundary databases and not on the floorplan
+  stage's.
+
+15 State at this commit
 =======================
 
-* The layout signed off above is this commit's flow output (``make
-  top-layout``); runs/glu_top_final_tr4.png is the GDS of section 7, before
-  the mend stage, whose 138 cells do not show at that scale.
+* The layout signed off in section 13 is the flow output of commit 18316e3
+  (``make top-layout``), through the boundary and fixup stages;
+  runs/glu_top_final_tr4.png is drawn from its GDS by
+  ``flow/scripts/gds_picture.py``. Sections 8 to 10 describe the same run
+  before those two stages.
+* The mend and boundary stages' slew scans (``top_mend.tcl``,
+  ``top_bound.tcl``) read no pin of an instance with a bus bit in its name
+  (section 11); the fixup stage's scan reads every load pin. The two
+  scripts are stamp inputs of their stages and are left as they ran.
 * ``signoff run signoff/glu_top.toml --only size`` on the top's synthesis
   with R14's Liberty passed (17,442 cells; cells inside ``glu_part`` are
   not counted).

@@ -11,7 +11,7 @@ scan capture modes.
 
 ![Partition final layout, run R14, GDS at commit cf2cdbb: M2 blue, M3 green, M4 orange, M5 magenta, M6 red](runs/glu_part_final_r14.png)
 
-![Top layout, run TR4, GDS of its patch stage at commit cf2cdbb with the fence edges of 5a66c03 (before the mend stage of 120c640), M2 to M7](runs/glu_top_final_tr4.png)
+![Top layout, run TR4, GDS after its fixup stage at commit 18316e3, M2 to M7](runs/glu_top_final_tr4.png)
 
 ## Targets and results
 
@@ -33,13 +33,13 @@ which points to the record of each.
 | Partition port register skew                | at most 55.6 ps        | 44.0 ps SS, 37.0 ps TT, 37.5 ps FF         | R14, cf2cdbb |
 | Partition sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv | R14, cf2cdbb |
 | Top channels and congestion                 | at most 12 um, no overflow | 11.664 um and 11.880 um; overflow 0 at global route (centre region, R8's views) | FP3, af54687 |
-| Top detailed route                          | no violation           | 0 markers after the mend stage's incremental route; sign-off routing, LVS and DRC (sample of 382 of 1,909 windows) pass; M4.S.2 and M4.W.3 0 over the whole GDS (`make check-drc-rules-top`) | TR4, 120c640 |
-| Top setup and hold, routed, extracted       | met at SS and FF       | met in `func`, `shift` and `capture` at SS, TT and FF (sign-off): setup +0.18 ps, hold +2.1 ps | TR4, 120c640 |
-| Scan chains                                 | at most 300, within 2% | 215 chains of 269 to 271 flops (0.7%) on the final netlists, shift and BIST simulations pass | TR2 with R13b, 2c8c5f7 |
-| Hold buffers                                | under 8% of cell area  | partition 3.67% final, top 3.52% final (235.9 of 6,700.9 um2; TR4's figure not read) | R14 cf2cdbb, TR3 d3c6475 |
-| SLVT share                                  | at most 32% of cells   | partition 4.79% final (2,027 of 42,342 cells), top 5.1% final (1,932 of 38,016, fill and decap not counted) | R14 cf2cdbb, TR3 d3c6475 |
-| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.396% `func`, 0.090% `shift`; top 3.72% and 4.15% `func` (TR4 as TR3 and TR2), 3.71% and 4.14% `shift` (TR2), a miss in fact as well (section 9 of the TR3 record); excerpts in runs/ir/ | R14 cf2cdbb, TR4 120c640, TR2 2c8c5f7 |
-| Flat timing across the hierarchy            | met at SS and FF       | `func` setup -27.0 ps SS, hold -22.5 ps FF; `shift` hold -14.3 ps FF; `capture` hold -4.6 ps SS and -33.3 ps FF | TR4 with R14, 120c640 |
+| Top detailed route                          | no violation           | 0 markers after the fixup stage's incremental route; sign-off routing, LVS and DRC (the deck's sample) pass; M4.S.2 and M4.W.3 0 over the whole GDS (`make check-drc-rules-top`) | TR4, 18316e3 |
+| Top setup and hold, routed, extracted       | met at SS and FF       | met in `func`, `shift` and `capture` at SS, TT and FF (sign-off): setup +0.18 ps, hold +1.5 ps | TR4, 18316e3 |
+| Scan chains                                 | at most 300, within 2% | engine 215 chains of 269 to 271 flops (0.7%), partition 24 of 270 and 271 (0.4%), on the final netlists; engine shift and BIST simulations and the partition's shift simulation pass | TR4 with R14, 18316e3 |
+| Hold buffers                                | under 8% of cell area  | partition 3.69% (225.7 of 6,108.3 um2), top 4.11% (278.7 of 6,787.1 um2, the mend and boundary stages' delay cells counted), `make check-cells-part` and `check-cells-top` on the final databases | R14 cf2cdbb, TR4 18316e3 |
+| SLVT share                                  | at most 32% of cells   | partition 4.98% (2,027 of 40,704 cells), top 4.45% (1,717 of 38,626), physical-only cells not counted | R14 cf2cdbb, TR4 18316e3 |
+| IR drop, sign-off                           | partition 0.6%, top 1.8% per rail | partition 0.396% `func`, 0.090% `shift`; top 3.72% and 4.15% `func` (TR4 after the fixup stage, as TR3 and TR2), 3.71% and 4.14% `shift` (TR2), a miss in fact as well (section 9 of the TR3 record); excerpts in runs/ir/ | R14 cf2cdbb, TR4 18316e3, TR2 2c8c5f7 |
+| Flat timing across the hierarchy            | met at SS and FF       | `func` setup -25.3 ps SS, hold -4.8 ps FF; `shift` met (hold +1.0 ps FF); `capture` hold met at SS (+8.1 ps), -9.2 ps FF | TR4 with R14, 18316e3 |
 
 ## Status
 
@@ -54,13 +54,14 @@ its signal pins (commit 67329e2).
 
 The top `glu_top`, and so the engine, is **not signed off**. Run TR4 lays
 out the current RTL on R14's views and GDS from synthesis to GDS, through
-the mend stage of commit 120c640 (runs/top_tr4.rst, sections 8 to 10), and
-its recorded sign-off at that commit is SIGNOFF OPEN: 27 checks pass,
-timing among them (setup +0.18 ps, hold +2.1 ps in every mode at SS, TT
-and FF), with DRC, routing and LVS; IR drop (3.72% and 4.15% against
-1.8%), clock pin slew (5 of 6,210 pins at 71.0 ps against 60 ps at TT)
-and one data pin's slew (0.328 ns against 0.32 ns) stay open, each on its
-row in `signoff/pending`. The figures are in runs/signoff.csv.
+the mend stage of commit 120c640 and the boundary and fixup stages of
+commit 18316e3 (runs/top_tr4.rst, sections 8 to 13). Its recorded sign-off
+at 18316e3 is SIGNOFF OPEN: 29 checks pass, among them timing (setup
++0.18 ps, hold +1.5 ps in every mode at SS, TT and FF), clocks,
+electrical, DRC on the deck's sample, routing and LVS; IR drop (VDD 3.72%
+and VSS 4.15% against 1.8%) stays open on its row in `signoff/pending`.
+The figures are in runs/signoff.csv. The project's flat timing check and
+top floorplan check fail on this layout, each on its pending row.
 
 Done: the specification, interface and review documents; the protocol and
 reference models; the full RTL of both levels, frozen at commit 13ab9d1
@@ -71,23 +72,26 @@ timing views; the partition routed and extracted with setup, hold, slew
 and IR met (runs/part_route_seventh.rst, IR excerpts and drop maps in
 runs/ir/); the hand-off target (`make handoff`), whose views of both levels were
 collected from R13b and TR2 (runs/handoff_trial.rst); the project's own checks, each seen to fail on a bad input,
-among them the engine scan shift and memory BIST simulations, which pass
-on the final netlists of TR2 and R13b and fail on their bad inputs
-(runs/test_netlist_sims.rst), and pass on those of TR3 and R13b.
+among them the engine scan shift and memory BIST simulations, which fail
+on their bad inputs (runs/test_netlist_sims.rst); on the final files of
+TR4 and R14 at commit 18316e3 the cell, chain, shift and BIST checks of
+both levels pass (runs/top_tr4.rst, section 14).
 
 Open:
 
-- Top clocks: five clock pins at 71.0 ps of slew at TT against 60 ps
-  (`u_spine_port7.fill_valid_reg/CLK` the worst). The patch stage gives
-  slow clock pins leaf buffers from the trim stage's wires, and its full
-  detailed route then moves the wires; the mend stage adds no clock leaf
-  buffer yet.
-- Top electrical: one pin over the slew limit after the mend route
-  (`u_reg_port.part_read_data[239]_reg/D`, 0.328 ns at SS), whose net was
-  not among the 30 that the mend stage buffered.
-- Top setup is met by 0.18 ps at SS in `func`, and 27 of the miss table's
+- Top setup is met by 0.2 ps at SS in `func` and hold by 1.5 ps at FF on
+  the flow's timing of the fixup route, and the miss table's
   `port_fill_data` endpoints sit in a window of about 60 ps between SS
-  setup and FF hold, where the mend stage took its balanced choice.
+  setup and FF hold, where the mend and boundary stages took their
+  balanced choice (41 of them took no boundary cell).
+- The mend and boundary stages' slew scans read no pin of an instance with
+  a bus bit in its name (the database escapes the brackets, which the scan
+  escaped again); the fixup stage's scan reads every load pin. The two
+  scripts stay as they ran, since they are their stages' inputs.
+- `make check-floorplan-top` fails on the final top: the region between
+  `u_part1` and `u_part2` (and `u_part5` and `u_part6`) is 49.788 um
+  against 49.680 um, as on the floorplan stage, and `scan_in[156]` reaches
+  no partition pin through the two buffers ahead of it.
 - The top eco stage's hold repair put a hold cell of 195 ps at SS on the
   `mem_fill_id` decode paths, where about 7 ps of hold was short at FF
   (runs/top_tr4.rst, section 4); later stages absorbed it.
@@ -103,11 +107,17 @@ Open:
   landings reads 1.08% and 1.09% against 0.6% (`make check-ir-landings`).
 - The partition timing views give each output the late clock-to-output
   path and their input hold checks no partition derate, so the top's
-  sign-off reads hold across the boundary up to 58 ps better than flat
-  timing (TR2). An early view per corner is not yet built by the flow.
-- Flat timing fails on TR4 with R14: `func` setup -27.0 ps at SS and
-  hold -22.5 ps at FF at the partitions' core and miss ports, `shift` hold
-  -14.3 ps at FF, `capture` hold -33.3 ps at FF.
+  sign-off reads the boundary better than flat timing does. The boundary
+  stage repairs hold against flat timing itself; no early view is built.
+- Flat timing fails on TR4 with R14 after the fixup stage: `func` setup
+  -25.3 ps at SS (39 endpoints, `core5_rsp_ready` into a clock gate enable
+  of `u_part5`), worse than the -17.8 ps listed for TR3; `func` hold
+  -4.8 ps and `capture` hold -9.2 ps at FF (from `core1_rsp_ready` into
+  `u_part1`'s response queue). At `u_part1/rsp_ready` and
+  `u_part5/rsp_ready` flat setup at SS and hold at FF sum negative, so no
+  delay on the top's side meets both; the path from the core port to the
+  clock gate enable, or the clocking of that gate, has to change, and no
+  stage does that yet.
 - The release run from a clean clone and `signoff run --release` have not
   been made, and no release is named.
 - Three partition mutants and one top mutant survive within the bars; the
@@ -129,7 +139,7 @@ floorplan check, and `signoff run --early` at both levels.
 top-layout` the top on those views (synthesis, scan, floorplan, pdn, place,
 cts, route, eco, reroute, trim, shift hold, patch, mend with its timing of
 every mode at SS, TT and FF, the boundary stage with flat timing of the
-mended top in every mode at SS and FF, finish and GDS), `make handoff` the hand-off views with
+mended top in every mode at SS and FF, fixup, finish and GDS), `make handoff` the hand-off views with
 their manifest, and `make signoff` both levels, their sign-off runs and
 the project's own checks. `make check-drc-rules-part` and
 `check-drc-rules-top` run chosen rules of the flow's KLayout deck
