@@ -8,8 +8,6 @@ source flow/scripts/backend.tcl
 load_corners {SS FF}
 read_db $build/5_place.odb
 set ::glu_flow 1
-# rsp_ready's margins in the partition SDC hold in this stage.
-set ::glu_rsp_margin 1
 read_constraints [list $sdc_flow]
 source $platform/setRC.tcl
 

@@ -7,8 +7,6 @@ source flow/scripts/common.tcl
 load_libraries
 read_db $build/4_pdn.odb
 set ::glu_flow 1
-# rsp_ready's margins in the partition SDC hold in this stage.
-set ::glu_rsp_margin 1
 read_constraints [list $sdc_flow]
 source $platform/setRC.tcl
 

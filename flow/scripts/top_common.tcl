@@ -136,31 +136,3 @@ proc hold_cell_area {} {
   }
   return [list $cell_area $hold_area $count]
 }
-
-# -----------------------------------------------------------------------------
-# Timing pins
-# -----------------------------------------------------------------------------
-
-# iterm_pin ITERM: the timing pin of a database pin, or "". The database
-# keeps a bus bit's brackets escaped in an instance name; the escapes are
-# taken off and every bracket escaped once for the pattern. A partition
-# copy's bus bit is not found by pattern, so it is looked up among its
-# instance's pins, which are read once.
-set ::instance_pins [dict create]
-proc iterm_pin {iterm} {
-  global instance_pins
-  set inst_name [string map {\\ {}} [[$iterm getInst] getName]]
-  set name $inst_name/[[$iterm getMTerm] getName]
-  set found [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {[llength $found] == 1 && [get_full_name $found] eq $name} { return $found }
-  if {![dict exists $instance_pins $inst_name]} {
-    set pins [dict create]
-    set inst [get_cells -quiet [string map {[ \\[ ] \\]} $inst_name]]
-    if {[llength $inst] == 1} {
-      foreach pin [get_pins -of_objects $inst] { dict set pins [get_full_name $pin] $pin }
-    }
-    dict set instance_pins $inst_name $pins
-  }
-  set pins [dict get $instance_pins $inst_name]
-  return [expr {[dict exists $pins $name] ? [dict get $pins $name] : ""}]
-}

@@ -4,10 +4,11 @@
 # =============================================================================
 
 # The boundary stage's clock leaf buffers move the clocks of the registers
-# behind them after its hold cells were chosen, and its route moves wires:
-# on run TR4 the boundary route's timing of every mode
-# (reports/timing_7_bound_MODE_CORNER.tsv) left one hold endpoint at
-# -6.2 ps at FF and one slew pin at 328.4 ps at SS. Here
+# behind them, after its hold cells were chosen, and its slew scan found no
+# pin of an instance whose name holds a bus bit (the database escapes the
+# brackets, which the scan escaped again). On run TR4 the boundary route's
+# timing of every mode (reports/timing_7_bound_MODE_CORNER.tsv) left one
+# hold endpoint at -6.2 ps at FF and one slew pin at 328.4 ps at SS. Here
 # each endpoint under the selection threshold of hold slack in a mode and
 # corner gets delay cells in front of its pin, the cheapest in setup of the
 # kinds and counts below that brings every mode and corner to the margin
@@ -125,6 +126,30 @@ set_dont_use $dont_use_cells
 set snapshot [layout_snapshot $block]
 set markers_before [count_markers $reports/bound_drc.rpt]
 puts "fill cells removed: [remove_fill $block]"
+
+# iterm_pin ITERM: the timing pin of a database pin, or "". The database
+# keeps a bus bit's brackets escaped in an instance name; the escapes are
+# taken off and every bracket escaped once for the pattern. A partition
+# copy's bus bit is not found by pattern, so it is looked up among its
+# instance's pins, which are read once.
+set instance_pins [dict create]
+proc iterm_pin {iterm} {
+  global instance_pins
+  set inst_name [string map {\\ {}} [[$iterm getInst] getName]]
+  set name $inst_name/[[$iterm getMTerm] getName]
+  set found [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $found] == 1 && [get_full_name $found] eq $name} { return $found }
+  if {![dict exists $instance_pins $inst_name]} {
+    set pins [dict create]
+    set inst [get_cells -quiet [string map {[ \\[ ] \\]} $inst_name]]
+    if {[llength $inst] == 1} {
+      foreach pin [get_pins -of_objects $inst] { dict set pins [get_full_name $pin] $pin }
+    }
+    dict set instance_pins $inst_name $pins
+  }
+  set pins [dict get $instance_pins $inst_name]
+  return [expr {[dict exists $pins $name] ? [dict get $pins $name] : ""}]
+}
 
 # exact_pin NAME: an endpoint by its full name, bus brackets escaped for the
 # pattern, a partition's bus bit found among its instance's pins

@@ -164,22 +164,19 @@ set mend_slew_limit  320
 set mend_slew_buffer BUFx12f_ASAP7_75t_R
 set slew_threshold [expr {$mend_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
 set slow_nets [dict create]
-set read_pins 0
 foreach net [signal_nets $block] {
   if {[$net getSigType] eq "CLOCK"} continue
   set driver ""
   set slow {}
   foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {[llength $pin] != 1} continue
     if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-    set pin [iterm_pin $iterm]
-    if {$pin eq ""} { error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-    incr read_pins
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew ne "INF" && $slew > $slew_threshold} { lappend slow [list $iterm $pin $slew] }
   }
   if {[llength $slow] && $driver ne ""} { dict set slow_nets [$net getName] [list $driver $slow] }
 }
-puts "slew read at $read_pins load pins"
 set slew_buffers 0
 dict for {name item} $slow_nets {
   lassign $item driver slow

@@ -87,33 +87,8 @@ set_output_delay {*}$outside -max 500 [get_ports req_ready]
 set_output_delay {*}$outside -min 0   [get_ports req_ready]
 
 # Response to the core
-#
-# The placement and tree stages (::glu_rsp_margin) give rsp_ready 30 ps less
-# for setup and 15 ps more for hold than the budget; the route, eco and swap
-# stages, sign-off and the views keep the budget's 550 and 0. rsp_ready
-# feeds, through pop, both the enables of the clock gates of the response
-# queue, which sit early in the partition's tree, and the selects of the
-# queue's data registers at the leaves. Timed flat across the hierarchy, the
-# port's budget counts from a reference register of the top, so the derates
-# fall on the whole latency of both clocks, and the window that the budget
-# leaves at the partition pin is narrower than the one the partition alone
-# sees: on run TR4 with R14 (commit 18316e3) the flat check read setup
-# -25.3 ps at SS into a clock gate enable of u_part5 and hold -9.2 ps at FF
-# into u_part1's data[0] registers, with setup at SS and hold at FF at those
-# pins summing negative, so no delay on the top's side met both. The
-# margins widen the window inside the partition, where the two branches
-# part, while the logic is placed and sized. Held in the route stage as
-# well, they made its global route repair set 277 buffers and 842 hold
-# buffers, legalization moved cells up to 22.8 um (wire length +6%), and
-# the incremental global route had not ended after 70 minutes on one
-# thread.
-if {[info exists ::glu_rsp_margin] && $::glu_rsp_margin} {
-  set_input_delay  {*}$outside -max 580 [get_ports rsp_ready]
-  set_input_delay  {*}$outside -min -15 [get_ports rsp_ready]
-} else {
-  set_input_delay  {*}$outside -max 550 [get_ports rsp_ready]
-  set_input_delay  {*}$outside -min 0   [get_ports rsp_ready]
-}
+set_input_delay  {*}$outside -max 550 [get_ports rsp_ready]
+set_input_delay  {*}$outside -min 0   [get_ports rsp_ready]
 set_output_delay {*}$outside -max 550 [get_ports {rsp_valid rsp_data* rsp_slot* rsp_half rsp_mask*}]
 set_output_delay {*}$outside -min 0   [get_ports {rsp_valid rsp_data* rsp_slot* rsp_half rsp_mask*}]
 

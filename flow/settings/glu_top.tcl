@@ -54,32 +54,31 @@ set part_views       [expr {[info exists ::env(PART_VIEWS)] ? $::env(PART_VIEWS)
 # Die
 # -----------------------------------------------------------------------------
 
-# Two rows of four partitions, each 185.22 x 92.61 um, with the top logic
+# Two rows of four partitions, each 185.76 x 92.88 um, with the top logic
 # region between columns 1 and 2 over the full die height and a west channel
-# outside column 0's west-edge pins. place_macro puts a copy's origin on the
-# nearest multiple of 0.144 um in x (the step that keeps its pins on the
-# top's M3 and M5 tracks), so the channels are chosen to put each column on
-# that step as given, and the placed region and channels are the settings'
-# own (make check-floorplan-top compares them). In y both rows land 0.03 um
-# north of the place asked, which keeps the central channel.
+# outside column 0's west-edge pins. Copies stand at multiples of 0.432 um in
+# x (the common multiple of the site and of the M3 and M5 track pitches), so
+# their pins and the top's tracks line up, and on whole rows in y.
 #
-#   width   = west_channel + 4 x 185.220 + 2 x column_channel + top_region + east_margin
-#           = 11.664       + 740.880     + 2 x 11.628         + 49.788     + 1.188  = 826.776 um
-#   height  = 2 x spine_channel + 2 x 92.610 + central_channel
-#           = 2 x 11.880        + 185.220    + 11.880                = 220.860 um
+#   width   = west_channel + 4 x 185.760 + 2 x column_channel + top_region + east_margin
+#           = 11.664       + 743.040     + 2 x 11.664         + 49.680     + 1.224  = 828.936 um
+#   height  = 2 x spine_channel + 2 x 92.880 + central_channel
+#           = 2 x 11.880        + 185.760    + 11.880                = 221.400 um
 #
-# The columns stand at x 11.664, 208.512, 443.520 and 640.368 um. The spine
-# channel is measured from the pin edge to the die edge and holds the
-# 1.08 um core margin; the east margin holds it too. The die is 0.183 mm2.
+# The spine channel is measured from the pin edge to the die edge and holds
+# the 1.08 um core margin. The east margin holds it too, and one 0.144 um
+# step of the partitions' placement on the pin tracks, because an outline
+# that is not a multiple of that step (185.22 um) put column 3 0.036 um
+# outside the core. The die is 0.184 mm2.
 set site_width       0.054
 set row_height       0.27
 set core_margin      1.08
 set west_channel     11.664
-set top_region       49.788
-set column_channel   11.628
+set top_region       49.680
+set column_channel   11.664
 set central_channel  11.880
 set spine_channel    11.880
-set east_margin      1.188
+set east_margin      1.224
 
 # Partition p sits in column p mod 4. Row 0 (p = 0 to 3) is R0 with its pins
 # at the north die edge, row 1 (p = 4 to 7) MX with its pins at the south.
