@@ -21,7 +21,7 @@ include flow/handoff.mk
 # Function: testbenches, mutants, reference model, protocol models
 # -----------------------------------------------------------------------------
 
-.PHONY: bench bench-part bench-top mutants mutants-part mutants-top
+.PHONY: bench bench-part bench-top mutants mutants-part mutants-top faults faults-part faults-top
 .PHONY: model model-check xcheck checks-selftest
 
 bench: bench-part bench-top
@@ -39,6 +39,16 @@ mutants-part:
 
 mutants-top:
 	$(SIGNOFF) run -j $(THREADS) signoff/glu_top.toml --only mutants --out build/signoff_run/glu_top_mutants
+
+# Each deliberate fault of the configuration's [[fault]] list, planted in a
+# copy of the project, must fail the bench that it names
+faults: faults-part faults-top
+
+faults-part:
+	$(SIGNOFF) run -j $(THREADS) signoff/glu_part.toml --only faults --out build/signoff_run/glu_part_faults
+
+faults-top:
+	$(SIGNOFF) run -j $(THREADS) signoff/glu_top.toml --only faults --out build/signoff_run/glu_top_faults
 
 model:
 	bash model/murphi/run.sh
@@ -129,4 +139,4 @@ ir-report-top:
 
 .PHONY: ci
 
-ci: model-check xcheck bench mutants part-place part-check checks-selftest early
+ci: model-check xcheck bench faults mutants part-place part-check checks-selftest early

@@ -149,6 +149,17 @@ names  = ["req_addr[0]", "req_addr[1]", "req_addr[32]", "req_addr[33]", "req_add
 reason = "bits 1:0 of every lane's byte address are ignored, because a lane always reads an aligned 32-bit word (Gather Load Unit Interface, section 1.1)"
 
 # -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# The BIST sequencer stepping its March element down (0, 7, 6, 5) instead of
+# up, which ends each background after six operations a row instead of ten;
+# the bist run's BIST from idle expects done at the specified run time
+[[fault]]
+patch = "tests/faults/bist_element_down.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 

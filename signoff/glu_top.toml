@@ -135,6 +135,12 @@ reason = "the top's register port reads only the STATUS and HITS registers of a 
 patch = "tests/faults/miss_table_last_entry.patch"
 fails = "bench"
 
+# The same BIST fault as the partition's, seen at the top's ports: the bist
+# run reads each partition's done bit under the specified run time
+[[fault]]
+patch = "tests/faults/bist_element_down.patch"
+fails = "bench"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------

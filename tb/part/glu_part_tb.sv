@@ -2061,6 +2061,51 @@ module glu_part_tb;
       fail($sformatf("%0d misses on %0d lines cached before BIST", miss_count - misses_before, lines.size()));
     random_traffic(30, 10, 4);
     wait_idle();
+
+    step("BIST from idle takes the specified run time");
+    test_bist_run_time();
+  endtask
+
+  // BIST started on an idle partition, with STATUS read in every cycle. The
+  // Gather Load Unit Specification, section 5.2, gives the run time after the
+  // drain: March C- takes ten operations a row on each of two backgrounds over
+  // the bank rows, 5,124 cycles at four banks. An idle partition drains at
+  // once, so done must be seen no earlier than that from the start write, and
+  // at most BIST_IDLE_SLACK cycles later (the start, the drain's check and the
+  // STATUS register).
+  localparam int BIST_RUN_CYCLES = 20 * BANK_ROWS + 4;
+  localparam int BIST_IDLE_SLACK = 8;
+
+  task automatic test_bist_run_time();
+    logic [31:0] status;
+    int unsigned start;
+    int unsigned took;
+    bit          busy_seen;
+    wait_idle();
+    tick(4);
+    start = cycle;
+    start_control(0);
+    busy_seen = 0;
+    status = '0;
+    while (!busy_seen || !status[STATUS_BIST_DONE] || status[STATUS_BIST_BUSY]) begin
+      if (cycle - start > BIST_RUN_CYCLES + 1000) begin
+        fail($sformatf("BIST from idle not done within %0d cycles", BIST_RUN_CYCLES + 1000));
+        finish_fail();
+      end
+      poll_control(STATUS_BIST_BUSY, STATUS_BIST_DONE, status);
+      if (status[STATUS_BIST_BUSY]) busy_seen = 1;
+      if (!busy_seen && cycle - start > BIST_IDLE_SLACK) begin
+        fail($sformatf("STATUS shows BIST busy in none of the %0d cycles after the start write", BIST_IDLE_SLACK));
+        finish_fail();
+      end
+    end
+    end_control();
+    took = cycle - start;
+    $display("BIST from idle: done seen %0d cycles after the start write (specified run time %0d)", took, BIST_RUN_CYCLES);
+    if (took < BIST_RUN_CYCLES || took > BIST_RUN_CYCLES + BIST_IDLE_SLACK)
+      fail($sformatf("BIST from idle done %0d cycles after the start write, outside %0d to %0d",
+                     took, BIST_RUN_CYCLES, BIST_RUN_CYCLES + BIST_IDLE_SLACK));
+    if (status[16 +: FAIL_BITS] != 0) fail($sformatf("BIST from idle: fail bits %h", status[16 +: FAIL_BITS]));
   endtask
 
   // Random mix of everything

@@ -2336,8 +2336,22 @@ module glu_top_tb;
     reg_expect(REG_CONTROL, '1, 32'h0, "CONTROL after writes");
   endtask
 
+  // BIST run time after the drain, from the Gather Load Unit Specification,
+  // section 5.2: ten operations a row on each of two backgrounds over the bank
+  // rows, 5,124 core cycles at four banks. A partition's done bit can be read
+  // no sooner than that after the cycle in which its start write was issued.
+  localparam int BIST_RUN_CYCLES = 20 * BANK_ROWS + 4;
+
+  task automatic check_bist_time(int p, int unsigned issued, string what);
+    if (cycle - issued < BIST_RUN_CYCLES)
+      fail($sformatf("partition %0d BIST done read %0d cycles after %s, under the specified run time of %0d cycles",
+                     p, cycle - issued, what, BIST_RUN_CYCLES));
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
+    int unsigned first_start;
+    int unsigned all_start;
     wait_drain();
     fill_min = 10;
     fill_max = 80;
@@ -2351,15 +2365,18 @@ module glu_top_tb;
     cycles(100);
 
     // One partition under traffic, then all, which partition 3 ignores while busy
+    first_start = cycle;
     reg_write(REG_CONTROL, 32'h0000_0008);
     reg_read(REG_PART_STATUS + 8'd3, value);
     wait_status(3, ST_BIST_BUSY, 1000, value);
     reg_expect(REG_PART_STATUS + 8'd2, 32'h0000_0003, 32'h0, "PART_STATUS 2 while partition 3 runs BIST");
     reg_expect(REG_PART_STATUS + 8'd4, 32'h0000_0003, 32'h0, "PART_STATUS 4 while partition 3 runs BIST");
     cycles(1500);
+    all_start = cycle;
     reg_write(REG_CONTROL, 32'h0000_00FF);
     wait_status(3, ST_BIST_DONE, 8000, value);
     note($sformatf("BIST in partition 3 done at cycle %0d, STATUS %08h", cycle, value));
+    check_bist_time(3, first_start, "its start write");
     if (value[31:16] != 16'h0 || value[ST_BIST_BUSY])
       fail($sformatf("partition 3 BIST STATUS %08h", value));
     /* verilator unroll_disable */
@@ -2367,6 +2384,8 @@ module glu_top_tb;
       wait_status(p, ST_BIST_DONE, 8000, value);
       if (value[31:16] != 16'h0 || value[ST_BIST_BUSY])
         fail($sformatf("partition %0d BIST STATUS %08h", p, value));
+      if (p != 3)
+        check_bist_time(p, all_start, "the start write to every partition");
     end
     note($sformatf("BIST in every partition done at cycle %0d", cycle));
     wait_background();
