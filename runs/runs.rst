@@ -43,7 +43,7 @@ run R6 in the partition second route record, runs R7 to R7h in the
 partition third route record, run R8 in the partition fourth route record, runs E9 to E10a in the
 comparator array record, run R9 in the partition fifth route record, runs R10a, E11, E12, R11, R12 and R12b in the partition sixth route record, runs R13 and R13b in the partition seventh route record,
 runs T1 to T9, L1, L2 and G1 in the top level first pass record, runs FP1
-to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, run TR2 in the record of the top on the signed-off partition's views, runs R13c and TR3 in the record of the top boundary trim, run R14 in the record of the macro pin stream, and run TR4 in the record of the top on the mended partition stream. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
+to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, run TR2 in the record of the top on the signed-off partition's views, runs R13c and TR3 in the record of the top boundary trim, run R14 in the record of the macro pin stream, run TR4 in the record of the top on the mended partition stream, and runs R15a and R15 in the record of the response port margins. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
 R6, R7h, R8, R13, R14, T9, TR1, TR2 and TR3 have finished detailed routing, R13, R14, TR2 and TR3 with no marker left. The DRC column
@@ -535,6 +535,26 @@ database; earlier runs' areas were not kept.
      - 42,342
      - 6,108.3
      - from synthesis at 12 threads, commits 84d636f and e126f58 (same partition inputs), GDS and sign-off at cf2cdbb; repeats R13 through the route stage; port register skew 44.0 ps SS; recorded sign-off SIGNOFF PASS, 28 checks; record of the macro pin stream, sections 2 and 3
+   * - R15a
+     - partition, global route (stopped)
+     - +0.001 after repair (margins)
+     - not read
+     - +5.0 after repair (margins)
+     - 0
+     - not run
+     - not read
+     - not read
+     - from synthesis at 12 threads, commit a802899: rsp_ready margins (580 ps setup, -15 ps hold) in every flow stage; 842 hold buffers at global route, cells moved up to 22.8 um, incremental global route stopped after 70 minutes; record of the response port margins
+   * - R15
+     - partition, routed, eco, finish (not signed off)
+     - -23.0 (finish)
+     - not read
+     - +19.7 SS, +4.6 FF
+     - 0
+     - 0 after the route stage; 816 router markers after the eco's incremental route
+     - 43,197
+     - 6,247.1
+     - from synthesis at 12 threads, commit efed861: rsp_ready margins in the placement and tree stages only; tree -35.1 ps SS against the margins; eco 12 slew pins and 1 capacitance pin; the margins are not in the flow; record of the response port margins
    * - TR1
      - top, routed, on early partition views
      - -114.4 extracted

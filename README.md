@@ -52,6 +52,11 @@ SIGNOFF PASS with 28 checks passing, its figures in runs/signoff.csv.
 window of its GDS, whose stream cuts the fake SRAM's supply strips back from
 its signal pins (commit 67329e2).
 
+The flow's partition and top inputs are those that built R14 (at 12
+threads) and TR4 (at 11 threads), and their open sign-off items are the
+rows of `signoff/pending`. No rebuild of either from a clean checkout has
+been compared with them.
+
 The top `glu_top`, and so the engine, is **not signed off**. Run TR4 lays
 out the current RTL on R14's views and GDS from synthesis to GDS, through
 the mend stage of commit 120c640 and the boundary and fixup stages of
@@ -75,7 +80,12 @@ collected from R13b and TR2 (runs/handoff_trial.rst); the project's own checks, 
 among them the engine scan shift and memory BIST simulations, which fail
 on their bad inputs (runs/test_netlist_sims.rst); on the final files of
 TR4 and R14 at commit 18316e3 the cell, chain, shift and BIST checks of
-both levels pass (runs/top_tr4.rst, section 14).
+both levels pass (runs/top_tr4.rst, section 14). Both benches time the
+memory BIST against the specification's run time (5,124 cycles after the
+drain): the partition's from an idle start, to within 8 cycles, and the
+top's no sooner after each start write; the deliberate fault
+`tests/faults/bist_element_down.patch` (the March element stepped down)
+fails both benches in `make faults`.
 
 Open:
 
@@ -117,7 +127,10 @@ Open:
   `u_part5/rsp_ready` flat setup at SS and hold at FF sum negative, so no
   delay on the top's side meets both; the path from the core port to the
   clock gate enable, or the clocking of that gate, has to change, and no
-  stage does that yet.
+  stage does that yet. Margins on `rsp_ready` in the partition's placement
+  and tree stages (run R15, runs/part_rsp_margin.rst) left the partition
+  23.0 ps short of its own setup budget at SS, with 12 slew pins over, so
+  the flow keeps the budget in every stage.
 - The release run from a clean clone and `signoff run --release` have not
   been made, and no release is named.
 - Three partition mutants and one top mutant survive within the bars; the
@@ -131,8 +144,9 @@ Open:
 
 `make ci` is the test command. It runs what continuous integration runs:
 reference model tests, four-state reset checks, the self-tests of the
-project's own checks, `signoff run --only lock,design,bench` and `--only
-mutants` at both levels, the partition flow through placement with its
+project's own checks, `signoff run --only lock,design,bench`, `--only
+faults` (each deliberate fault of the configuration's `[[fault]]` list
+must fail its bench) and `--only mutants` at both levels, the partition flow through placement with its
 floorplan check, and `signoff run --early` at both levels.
 
 `make part-final` builds the partition to its GDS and views (the stages synthesis, scan, floorplan, pdn, place, cts, route, eco, swap and finish), `make
