@@ -54,8 +54,12 @@ its signal pins (commit 67329e2).
 
 The flow's partition and top inputs are those that built R14 (at 12
 threads) and TR4 (at 11 threads), and their open sign-off items are the
-rows of `signoff/pending`. No rebuild of either from a clean checkout has
-been compared with them.
+rows of `signoff/pending`. Run R16, `make signoff-part THREADS=12` on a
+clean clone of commit 97b9968 (the same partition inputs), repeats R14:
+setup +1.6 ps at SS and hold +1.0 ps at FF in the finish stage, 42,342
+cells, and SIGNOFF PASS with 28 checks, all 18 record figures within 2%
+of runs/signoff.csv (setup slack 1.597 ps, wire length 413,980 um). The
+top has not been rebuilt from a clean checkout and compared with TR4.
 
 The top `glu_top`, and so the engine, is **not signed off**. Run TR4 lays
 out the current RTL on R14's views and GDS from synthesis to GDS, through
