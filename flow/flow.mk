@@ -192,6 +192,76 @@ build/%/views/views.txt: build/%/stamps/views
 	$(call run_view,$*,FF)
 	@cd build/$*/views && sha256sum *.lib *.lef *.v *.sdc > views.txt.tmp && mv views.txt.tmp views.txt
 
+# -----------------------------------------------------------------------------
+# Response port ECO: a second partition layout, rsp, from the swap stage
+# -----------------------------------------------------------------------------
+
+# run_layout DESIGN SCRIPT LOG ENV: a stage script under another log name,
+# with the environment given (a layout's name and its source stage)
+define run_layout
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "openroad $(3) for $(1)"
+	@start=$$(date +%s); \
+	DESIGN=$(1) BUILD_DIR=build/$(1) SETTINGS=$($(1)_SETTINGS) $(4) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+	  -log build/$(1)/logs/$(3).log $(FLOW_SCRIPTS)/$(2).tcl > build/$(1)/logs/$(3).out 2>&1 \
+	  || { grep -v 'ODB-0227' build/$(1)/logs/$(3).out | tail -20; rm -f $@; exit 1; }; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtime.txt
+endef
+
+build/glu_part/stamps/rsp: build/glu_part/7_swap.odb FORCE
+	$(call stamp,build/glu_part/7_swap.odb build/glu_part/swap.spef $(glu_part_SDC) $(glu_part_SETTINGS) $(FLOW_SCRIPTS)/rsp.tcl $(FLOW_SCRIPTS)/rsp_plan.py $(FLOW_SCRIPTS)/eco_common.tcl $(COMMON_TCL) $(BACKEND_TCL))
+
+build/glu_part/7_rsp.odb: build/glu_part/stamps/rsp
+	$(call run_openroad,glu_part,rsp)
+
+# The planner's check must fail on a bad input: the dump after the edits with
+# the first new enable cell's AO22 taken for an AOI22.
+.PHONY: selftest-rsp
+selftest-rsp: build/glu_part/7_rsp.odb
+	@sed 's/^I rsp_eco_enable_0 AO22x1_ASAP7_75t_R$$/I rsp_eco_enable_0 AOI22x1_ASAP7_75t_R/' \
+	  build/glu_part/rsp/after.txt > build/glu_part/rsp/after_bad.txt
+	@! cmp -s build/glu_part/rsp/after.txt build/glu_part/rsp/after_bad.txt \
+	  || { echo "SELFTEST rsp: the bad input was not made"; exit 1; }
+	@if $(PYTHON_EXE) $(FLOW_SCRIPTS)/rsp_plan.py --verify --netlist build/glu_part/rsp/before.txt \
+	    --after build/glu_part/rsp/after_bad.txt --liberty build/glu_part/lib/asap7sc7p5t_*_SS_*.lib \
+	    > build/glu_part/rsp/selftest.log 2>&1; then \
+	  echo "SELFTEST rsp: the check passed a bad input"; exit 1; \
+	elif grep -q "check: enable of .* differs" build/glu_part/rsp/selftest.log; then \
+	  echo "SELFTEST rsp: fails as expected"; grep -m 1 "check:" build/glu_part/rsp/selftest.log; \
+	else \
+	  echo "SELFTEST rsp: failed without the expected finding"; tail -3 build/glu_part/rsp/selftest.log; exit 1; \
+	fi
+
+build/glu_part/stamps/rsp_finish: build/glu_part/7_rsp.odb FORCE
+	$(call stamp,build/glu_part/7_rsp.odb $(glu_part_SDC) $(glu_part_SETTINGS) $(FLOW_SCRIPTS)/finish.tcl $(COMMON_TCL) $(BACKEND_TCL))
+
+build/glu_part/rsp.odb: build/glu_part/stamps/rsp_finish
+	$(call run_layout,glu_part,finish,rsp_finish,FINISH_FROM=7_rsp LAYOUT_NAME=rsp)
+
+build/glu_part/rsp.def build/glu_part/rsp.v build/glu_part/rsp_SS.spef build/glu_part/rsp_FF.spef: build/glu_part/rsp.odb ;
+
+build/glu_part/stamps/rsp_gds: build/glu_part/rsp.odb FORCE
+	$(call stamp,build/glu_part/rsp.def $(FLOW_SCRIPTS)/gds.py,$(KIT_LEFS) $(KIT_GDS))
+
+build/glu_part/rsp.gds: build/glu_part/stamps/rsp_gds
+	@echo "klayout gds for glu_part rsp"
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds.py --def build/glu_part/rsp.def --design glu_part \
+	  --out $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fake.*' \
+	  > build/glu_part/logs/rsp_gds.log 2>&1 \
+	  || { tail -20 build/glu_part/logs/rsp_gds.log; rm -f $@; exit 1; }; \
+	echo "rsp_gds $$(( $$(date +%s) - start )) s" >> build/glu_part/reports/runtime.txt
+
+build/glu_part/stamps/rsp_views: build/glu_part/rsp.odb FORCE
+	$(call stamp,build/glu_part/rsp.odb build/glu_part/rsp_SS.spef build/glu_part/rsp_FF.spef $(glu_part_SDC) $(glu_part_SETTINGS) $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/abstract.py $(COMMON_TCL) $(BACKEND_TCL))
+
+build/glu_part/views_rsp/views.txt: build/glu_part/stamps/rsp_views
+	$(call run_layout,glu_part,views,rsp_views_SS,VIEW_CORNER=SS LAYOUT_NAME=rsp)
+	$(call run_layout,glu_part,views,rsp_views_TT,VIEW_CORNER=TT LAYOUT_NAME=rsp)
+	$(call run_layout,glu_part,views,rsp_views_FF,VIEW_CORNER=FF LAYOUT_NAME=rsp)
+	@cd build/glu_part/views_rsp && sha256sum *.lib *.lef *.v *.sdc > views.txt.tmp && mv views.txt.tmp views.txt
+
 # OpenROAD's offscreen GUI writes no image on this machine, so KLayout draws
 # the picture from the placed DEF.
 build/%/stamps/picture: build/%/5_place.odb FORCE
@@ -208,7 +278,7 @@ build/%/reports/5_place.png: build/%/stamps/picture
 
 .PHONY: part-synth part-scan part-floorplan part-pdn part-place part-picture
 .PHONY: part-check part-banks8 flow-counts
-.PHONY: part-cts part-route part-eco part-swap part-finish part-gds part-views part-final
+.PHONY: part-cts part-route part-eco part-swap part-finish part-gds part-views part-final part-rsp
 
 part-synth:     build/glu_part/1_synth.v
 part-scan:      build/glu_part/2_scan.odb
@@ -225,6 +295,7 @@ part-finish:    build/glu_part/final.odb
 part-gds:       build/glu_part/final.gds
 part-views:     build/glu_part/views/views.txt
 part-final:     part-finish part-gds part-views
+part-rsp:       build/glu_part/rsp.odb build/glu_part/rsp.gds build/glu_part/views_rsp/views.txt
 
 part-check: build/glu_part/5_place.odb
 	bash scripts/check_floorplan.sh build/glu_part/5_place.odb $(glu_part_SETTINGS)

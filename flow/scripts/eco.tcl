@@ -82,19 +82,12 @@ foreach net [marker_nets $block $reports/route_drc.rpt] {
   incr marker_routed
 }
 puts "changed nets: [llength $rerouted], $marker_routed of them from the route's markers"
-unwire_nets $rerouted
-set_routing_layers -signal M2-[lindex $route_layers 1] -clock M4-[lindex $route_layers 1]
-set_global_routing_layer_adjustment M2-[lindex $route_layers 1] 0.25
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
-connect_supplies
-check_supplies
 
 # The router's last iteration, counted from 0. On the routed database of run
 # R13 the eco route left 658, 79, 42 and 18 markers after its first four
 # iterations (7 minutes at 12 threads), and the route stage's own last
 # markers went only in its eighth, so the eco route may take as many.
-set eco_route [route_eco $block $snapshot $rerouted $reports/eco_drc.rpt 7]
-check_antennas -report_file $reports/eco_antenna.rpt
+set eco_route [reroute_nets $block $snapshot $rerouted eco 7]
 
 # The routed database goes on before the second extraction.
 save_stage 7_eco

@@ -346,6 +346,23 @@ proc route_eco {block snapshot rerouted report iterations} {
   return [list markers $markers nets [llength $rerouted] rewired $rewired seconds $seconds]
 }
 
+# The changed nets of an ECO lose their wires and guides and are routed
+# again, globally and then in detail with route_eco's last iteration given
+# (counted from 0); every other net keeps its wires. The reports are named
+# after the stage (congestion, drc, antenna). Returns route_eco's figures.
+proc reroute_nets {block snapshot rerouted stage iterations} {
+  global route_layers reports
+  unwire_nets $rerouted
+  set_routing_layers -signal M2-[lindex $route_layers 1] -clock M4-[lindex $route_layers 1]
+  set_global_routing_layer_adjustment M2-[lindex $route_layers 1] 0.25
+  global_route -congestion_iterations 50 -congestion_report_file $reports/${stage}_congestion.rpt
+  connect_supplies
+  check_supplies
+  set figures [route_eco $block $snapshot $rerouted $reports/${stage}_drc.rpt $iterations]
+  check_antennas -report_file $reports/${stage}_antenna.rpt
+  return $figures
+}
+
 # -----------------------------------------------------------------------------
 # Threshold-voltage swaps
 # -----------------------------------------------------------------------------
