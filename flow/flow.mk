@@ -193,21 +193,19 @@ build/%/views/views.txt: build/%/stamps/views
 	@cd build/$*/views && sha256sum *.lib *.lef *.v *.sdc > views.txt.tmp && mv views.txt.tmp views.txt
 
 # -----------------------------------------------------------------------------
-# Response port ECO: a second partition layout, rsp, from the swap stage
+# Response port ECO
 # -----------------------------------------------------------------------------
 
-# run_layout DESIGN SCRIPT LOG ENV: a stage script under another log name,
-# with the environment given (a layout's name and its source stage)
-define run_layout
-	@mkdir -p build/$(1)/logs build/$(1)/reports
-	@echo "openroad $(3) for $(1)"
-	@start=$$(date +%s); \
-	DESIGN=$(1) BUILD_DIR=build/$(1) SETTINGS=$($(1)_SETTINGS) $(4) \
-	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
-	  -log build/$(1)/logs/$(3).log $(FLOW_SCRIPTS)/$(2).tcl > build/$(1)/logs/$(3).out 2>&1 \
-	  || { grep -v 'ODB-0227' build/$(1)/logs/$(3).out | tail -20; rm -f $@; exit 1; }; \
-	echo "$(3) $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtime.txt
-endef
+# The partition is finished from the swap stage, or with PART_FINISH_FROM=7_rsp
+# from the response port ECO on the swap stage's database (flow/scripts/rsp.tcl).
+PART_FINISH_FROM ?= 7_swap
+ifeq ($(filter 7_swap 7_rsp,$(PART_FINISH_FROM)),)
+$(error PART_FINISH_FROM is 7_swap or 7_rsp, not '$(PART_FINISH_FROM)')
+endif
+build/glu_part/final.odb: export FINISH_FROM = $(PART_FINISH_FROM)
+
+build/glu_part/stamps/finish: build/glu_part/$(PART_FINISH_FROM).odb FORCE
+	$(call stamp,build/glu_part/$(PART_FINISH_FROM).odb $(glu_part_SDC) $(glu_part_SETTINGS) $(FLOW_SCRIPTS)/finish.tcl $(COMMON_TCL) $(BACKEND_TCL))
 
 build/glu_part/stamps/rsp: build/glu_part/7_swap.odb FORCE
 	$(call stamp,build/glu_part/7_swap.odb build/glu_part/swap.spef $(glu_part_SDC) $(glu_part_SETTINGS) $(FLOW_SCRIPTS)/rsp.tcl $(FLOW_SCRIPTS)/rsp_plan.py $(FLOW_SCRIPTS)/eco_common.tcl $(COMMON_TCL) $(BACKEND_TCL))
@@ -232,35 +230,6 @@ selftest-rsp: build/glu_part/7_rsp.odb
 	else \
 	  echo "SELFTEST rsp: failed without the expected finding"; tail -3 build/glu_part/rsp/selftest.log; exit 1; \
 	fi
-
-build/glu_part/stamps/rsp_finish: build/glu_part/7_rsp.odb FORCE
-	$(call stamp,build/glu_part/7_rsp.odb $(glu_part_SDC) $(glu_part_SETTINGS) $(FLOW_SCRIPTS)/finish.tcl $(COMMON_TCL) $(BACKEND_TCL))
-
-build/glu_part/rsp.odb: build/glu_part/stamps/rsp_finish
-	$(call run_layout,glu_part,finish,rsp_finish,FINISH_FROM=7_rsp LAYOUT_NAME=rsp)
-
-build/glu_part/rsp.def build/glu_part/rsp.v build/glu_part/rsp_SS.spef build/glu_part/rsp_FF.spef: build/glu_part/rsp.odb ;
-
-build/glu_part/stamps/rsp_gds: build/glu_part/rsp.odb FORCE
-	$(call stamp,build/glu_part/rsp.def $(FLOW_SCRIPTS)/gds.py,$(KIT_LEFS) $(KIT_GDS))
-
-build/glu_part/rsp.gds: build/glu_part/stamps/rsp_gds
-	@echo "klayout gds for glu_part rsp"
-	@start=$$(date +%s); \
-	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds.py --def build/glu_part/rsp.def --design glu_part \
-	  --out $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fake.*' \
-	  > build/glu_part/logs/rsp_gds.log 2>&1 \
-	  || { tail -20 build/glu_part/logs/rsp_gds.log; rm -f $@; exit 1; }; \
-	echo "rsp_gds $$(( $$(date +%s) - start )) s" >> build/glu_part/reports/runtime.txt
-
-build/glu_part/stamps/rsp_views: build/glu_part/rsp.odb FORCE
-	$(call stamp,build/glu_part/rsp.odb build/glu_part/rsp_SS.spef build/glu_part/rsp_FF.spef $(glu_part_SDC) $(glu_part_SETTINGS) $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/abstract.py $(COMMON_TCL) $(BACKEND_TCL))
-
-build/glu_part/views_rsp/views.txt: build/glu_part/stamps/rsp_views
-	$(call run_layout,glu_part,views,rsp_views_SS,VIEW_CORNER=SS LAYOUT_NAME=rsp)
-	$(call run_layout,glu_part,views,rsp_views_TT,VIEW_CORNER=TT LAYOUT_NAME=rsp)
-	$(call run_layout,glu_part,views,rsp_views_FF,VIEW_CORNER=FF LAYOUT_NAME=rsp)
-	@cd build/glu_part/views_rsp && sha256sum *.lib *.lef *.v *.sdc > views.txt.tmp && mv views.txt.tmp views.txt
 
 # OpenROAD's offscreen GUI writes no image on this machine, so KLayout draws
 # the picture from the placed DEF.
@@ -295,7 +264,7 @@ part-finish:    build/glu_part/final.odb
 part-gds:       build/glu_part/final.gds
 part-views:     build/glu_part/views/views.txt
 part-final:     part-finish part-gds part-views
-part-rsp:       build/glu_part/rsp.odb build/glu_part/rsp.gds build/glu_part/views_rsp/views.txt
+part-rsp:       build/glu_part/7_rsp.odb
 
 part-check: build/glu_part/5_place.odb
 	bash scripts/check_floorplan.sh build/glu_part/5_place.odb $(glu_part_SETTINGS)

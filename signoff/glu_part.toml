@@ -9,8 +9,8 @@ patience = 2
 
 [files]
 synth = "build/glu_part/1_synth.v"
-odb   = "build/glu_part/$layout.odb"
-gds   = "build/glu_part/$layout.gds"
+odb   = "build/glu_part/final.odb"
+gds   = "build/glu_part/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -165,10 +165,7 @@ fails = "bench"
 
 # The workload is given as plusargs, so that a run outside the bench's list
 # can serve. The shift IR variant: -D power_mode=shift -D power_run="test=shift +period_ns=10"
-# The layout is the flow's final one; -D layout=rsp judges the response port
-# ECO's layout (make part-rsp) beside it.
 [vars]
-layout     = "final"
 power_mode = "func"
 power_run  = "test=workload"
 

@@ -5,12 +5,9 @@
 source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
 
-# The sign-off layout is final, from the swap stage. A later ECO's layout
-# (LAYOUT_NAME, from the stage FINISH_FROM) is finished the same way under
-# its own name, beside it.
+# The stage that the layout is finished from: the swap stage, or the
+# response port ECO after it (FINISH_FROM=7_rsp, flow/flow.mk).
 set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_swap"}]
-set layout_name [expr {[info exists ::env(LAYOUT_NAME)] ? $::env(LAYOUT_NAME) : "final"}]
-set finish_tag  [expr {$layout_name eq "final" ? "finish" : "${layout_name}_finish"}]
 
 load_corners {SS FF}
 read_db $build/$finish_from.odb
@@ -40,7 +37,7 @@ check_macros
 # Final checks
 # -----------------------------------------------------------------------------
 
-check_antennas -report_file $reports/${finish_tag}_antenna.rpt
+check_antennas -report_file $reports/finish_antenna.rpt
 
 set unrouted {}
 foreach net [$block getNets] {
@@ -58,10 +55,10 @@ puts "routing: every connected signal net has wires"
 # -----------------------------------------------------------------------------
 
 # Written ahead of extraction, which drops the router's patches.
-save_stage $layout_name
-write_def $build/$layout_name.def
+save_stage final
+write_def $build/final.def
 
-write_verilog -remove_cells [physical_masters] $build/$layout_name.v
+write_verilog -remove_cells [physical_masters] $build/final.v
 
 # -----------------------------------------------------------------------------
 # Parasitics
@@ -73,7 +70,7 @@ write_verilog -remove_cells [physical_masters] $build/$layout_name.v
 set rules $platform/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 foreach corner {SS FF} {
-  set spef $build/${layout_name}_$corner.spef
+  set spef $build/final_$corner.spef
   file delete $spef
   extract_parasitics -ext_model_file $rules
   write_spef $spef
@@ -85,28 +82,28 @@ foreach corner {SS FF} {
   }
 }
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/${layout_name}_$corner.spef
+  read_spef -corner $corner $build/final_$corner.spef
 }
 
 # -----------------------------------------------------------------------------
 # Final timing in func
 # -----------------------------------------------------------------------------
 
-set channel [open $reports/${finish_tag}_summary.txt w]
+set channel [open $reports/finish_summary.txt w]
 foreach corner {SS FF} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -digits 1 \
-    -fields {slew cap fanout} -format full_clock_expanded > $reports/${finish_tag}_paths_max_$corner.rpt
+    -fields {slew cap fanout} -format full_clock_expanded > $reports/finish_paths_max_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 \
-    -format full_clock_expanded > $reports/${finish_tag}_paths_min_$corner.rpt
+    -format full_clock_expanded > $reports/finish_paths_min_$corner.rpt
   report_checks -path_delay max -scenes $corner -group_path_count 50 -format end \
-    > $reports/${finish_tag}_endpoints_max_$corner.rpt
+    > $reports/finish_endpoints_max_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 50 -format end \
-    > $reports/${finish_tag}_endpoints_min_$corner.rpt
+    > $reports/finish_endpoints_min_$corner.rpt
   puts $channel [format "%-24s %s" wns_${corner}_ps [corner_slack $corner max]]
   puts $channel [format "%-24s %s" tns_${corner}_ps [corner_tns $corner]]
   puts $channel [format "%-24s %s" hold_${corner}_ps [corner_slack $corner min]]
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${finish_tag}_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/finish_electrical.rpt
 
 # Clock tree on extracted parasitics, with the SRAM clock pins' lead
 set sram_pins {}
@@ -119,7 +116,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set latency [write_tree_report $reports/${finish_tag}_tree.rpt clk $sram_pins]
+set latency [write_tree_report $reports/finish_tree.rpt clk $sram_pins]
 foreach corner {SS FF} {
   lassign [dict get $latency $corner] mean least most
   puts $channel [format "%-24s %.1f" insertion_${corner}_ps $mean]
@@ -130,4 +127,4 @@ dict for {item value} [area_figures] {
   puts $channel [format "%-24s %s" $item $value]
 }
 close $channel
-puts [exec cat $reports/${finish_tag}_summary.txt]
+puts [exec cat $reports/finish_summary.txt]

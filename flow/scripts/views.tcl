@@ -9,8 +9,7 @@ source flow/scripts/backend.tcl
 # clock-to-output and hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
 load_corners [list $corner]
-set layout_name [expr {[info exists ::env(LAYOUT_NAME)] ? $::env(LAYOUT_NAME) : "final"}]
-read_db $build/$layout_name.odb
+read_db $build/final.odb
 
 # The views are written without driving cells (::glu_views), because the
 # timing model would count the clock port's driver into every arc.
@@ -20,10 +19,10 @@ read_constraints [list $sdc_flow]
 
 # The platform has one set of extraction rules, so the typical corner reads
 # the slow corner's parasitics, which are the same values.
-set spef $build/${layout_name}_[expr {$corner eq "FF" ? "FF" : "SS"}].spef
+set spef $build/final_[expr {$corner eq "FF" ? "FF" : "SS"}].spef
 read_spef $spef
 
-set views [expr {$layout_name eq "final" ? "$build/views" : "$build/views_$layout_name"}]
+set views $build/views
 file mkdir $views
 
 # -----------------------------------------------------------------------------
@@ -49,7 +48,7 @@ if {$corner eq "SS"} {
     lappend bands [format %.4f:%.4f [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
   if {![llength $bands]} {
-    error "no M6 bands for the top in $build/$layout_name.odb"
+    error "no M6 bands for the top in $build/final.odb"
   }
   write_abstract_lef -bloat_factor 0 $views/$design.plain.lef
   puts [exec python3 flow/scripts/abstract.py $views/$design.plain.lef $views/$design.lef M6 [join $bands ,]]
