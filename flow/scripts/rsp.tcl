@@ -12,7 +12,8 @@
 # becomes rsp_ready ? X : Y with X and Y from registers only, and each data
 # select that rsp_ready reached is driven from registers only, with the same
 # value wherever its register loads. The new cells are placed with every
-# other cell locked, and only the changed nets are routed again.
+# other cell locked, only the changed nets are routed again, and the paths
+# that still miss after extraction take flavour swaps as in the swap stage.
 
 source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
@@ -75,6 +76,11 @@ proc port_reports {port tag} {
       -format full_clock_expanded > $reports/rsp_${tag}_path_min_$corner.rpt
   }
 }
+
+# The router's markers that the eco stage's incremental route left (run
+# R14: 564, which sign-off's DRC passes). The markers are counted over the
+# whole die, and this stage may add none.
+set markers_before [count_markers $reports/eco_drc.rpt]
 
 port_reports rsp_ready before
 set port_before [port_figures before]
@@ -269,21 +275,32 @@ set rerouted [changed_nets $block $snapshot]
 puts "changed nets: [llength $rerouted]"
 set rsp_route [reroute_nets $block $snapshot $rerouted rsp 7]
 
-save_stage 7_rsp
-
 # -----------------------------------------------------------------------------
 # Timing after the edits
 # -----------------------------------------------------------------------------
 
 extract_routed $block $build/rsp.spef {SS FF}
+set after [eco_timing_figures {SS FF} $test_controls]
+puts "after the edits: $after"
+
+# Flavour swaps as in the swap stage, for paths that the edits changed. A
+# flavour shares its layout with the others, so no wire changes, and the
+# extraction keeps the router's wires.
+set slvt_budget [expr {int(0.25 * [cell_count])}]
+set swaps_faster [swap_faster 6 $slvt_budget $test_controls]
+set swaps_slower [swap_slower 6 30 $test_controls]
+set after_swaps [eco_timing_figures {SS FF} $test_controls]
 port_reports rsp_ready after
 set port_after [port_figures after]
-set after [eco_timing_figures {SS FF} $test_controls]
+
+save_stage 7_rsp
 
 set channel [open $reports/rsp_summary.txt w]
 dict for {item value} [dict merge $rsp_figures [dict create cells_added $added cells_removed $removed \
-    cells_placed $moved rerouted_nets [dict get $rsp_route nets] markers [dict get $rsp_route markers] \
-    other_nets_rewired [dict get $rsp_route rewired] route_seconds [dict get $rsp_route seconds]]] {
+    cells_placed $moved rerouted_nets [dict get $rsp_route nets] markers_before $markers_before \
+    markers [dict get $rsp_route markers] \
+    other_nets_rewired [dict get $rsp_route rewired] route_seconds [dict get $rsp_route seconds] \
+    cells_faster $swaps_faster cells_slower $swaps_slower]] {
   puts $channel [format "%-28s %s" $item $value]
 }
 dict for {item value} $port_before {
@@ -294,9 +311,10 @@ dict for {item value} $port_after {
 }
 puts $channel [format "%-28s %s" before $before]
 puts $channel [format "%-28s %s" after $after]
+puts $channel [format "%-28s %s" after_swaps $after_swaps]
 close $channel
 puts [exec cat $reports/rsp_summary.txt]
 
-if {[dict get $rsp_route markers] > 0} {
-  error "rsp route left [dict get $rsp_route markers] markers"
+if {[dict get $rsp_route markers] > $markers_before} {
+  error "rsp route left [dict get $rsp_route markers] markers, more than the eco stage's $markers_before"
 }
