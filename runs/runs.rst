@@ -43,7 +43,7 @@ run R6 in the partition second route record, runs R7 to R7h in the
 partition third route record, run R8 in the partition fourth route record, runs E9 to E10a in the
 comparator array record, run R9 in the partition fifth route record, runs R10a, E11, E12, R11, R12 and R12b in the partition sixth route record, runs R13 and R13b in the partition seventh route record,
 runs T1 to T9, L1, L2 and G1 in the top level first pass record, runs FP1
-to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, run TR2 in the record of the top on the signed-off partition's views, runs R13c and TR3 in the record of the top boundary trim, run R14 in the record of the macro pin stream, run TR4 in the record of the top on the mended partition stream, runs R15a and R15 in the record of the response port margins, and run R16 in this table alone. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
+to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, run TR2 in the record of the top on the signed-off partition's views, runs R13c and TR3 in the record of the top boundary trim, run R14 in the record of the macro pin stream, run TR4 in the record of the top on the mended partition stream, runs R15a and R15 in the record of the response port margins, runs R16r and R17 in the record of the response port ECO, and run R16 in this table alone. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
 R6, R7h, R8, R13, R14, T9, TR1, TR2 and TR3 have finished detailed routing, R13, R14, TR2 and TR3 with no marker left. The DRC column
@@ -565,6 +565,26 @@ database; earlier runs' areas were not kept.
      - 42,342
      - 6,108.3
      - make signoff-part THREADS=12 on a clean clone of commit 97b9968 (R14's partition inputs); tree, global route and finish figures equal R14's; stage times route 4,412 s, eco 3,897 s; sign-off (not recorded) SIGNOFF PASS, 28 checks, record figures within 2%
+   * - R16r
+     - partition, response port ECO on R16's swap database (stopped in its detailed route)
+     - +1.6 before the edits
+     - 0.0 before the edits
+     - +16.6 SS, +1.0 FF before the edits
+     - not read
+     - 662 after the first iteration
+     - not read
+     - not read
+     - a working tree's scripts ahead of commit 762510d at 4 threads: 6 clock gates, 813 gated registers, 63 cells added and 11 removed, the planner's check passed; the run ended with its session in the second iteration; record of the response port ECO
+   * - R17
+     - partition with the response port ECO, to the swap stage (rsp stage in its detailed route)
+     - +1.6 (swap)
+     - 0.0
+     - +16.6 SS, +1.0 FF (swap)
+     - 0
+     - 0 after the route stage; 564 after the eco's route
+     - 42,342 (swap)
+     - not read
+     - PART_FINISH_FROM=7_rsp make part-final selftest-rsp THREADS=12 on a clean clone of commit ed2e44d, going on at e7c4ba5; every figure to the swap stage equals R14's; the rsp stage's planner made R16r's edits and its check passed; record of the response port ECO
    * - TR1
      - top, routed, on early partition views
      - -114.4 extracted

@@ -130,8 +130,10 @@ Open:
   `u_part1`'s response queue). At `u_part1/rsp_ready` and
   `u_part5/rsp_ready` flat setup at SS and hold at FF sum negative, so no
   delay on the top's side meets both; the path from the core port to the
-  clock gate enable, or the clocking of that gate, has to change, and no
-  stage does that yet. Margins on `rsp_ready` in the partition's placement
+  clock gate enable, or the clocking of that gate, has to change. The
+  partition's response port ECO stage changes that path (below, and
+  runs/part_rsp_eco.rst); no layout of either level built with it has
+  finished yet. Margins on `rsp_ready` in the partition's placement
   and tree stages (run R15, runs/part_rsp_margin.rst) left the partition
   23.0 ps short of its own setup budget at SS, with 12 slew pins over, so
   the flow keeps the budget in every stage.
@@ -153,7 +155,10 @@ faults` (each deliberate fault of the configuration's `[[fault]]` list
 must fail its bench) and `--only mutants` at both levels, the partition flow through placement with its
 floorplan check, and `signoff run --early` at both levels.
 
-`make part-final` builds the partition to its GDS and views (the stages synthesis, scan, floorplan, pdn, place, cts, route, eco, swap and finish), `make
+`make part-final` builds the partition to its GDS and views (the stages synthesis, scan, floorplan, pdn, place, cts, route, eco, swap and finish); with
+`PART_FINISH_FROM=7_rsp` on every make command the response port ECO stage
+(`flow/scripts/rsp.tcl`) runs between swap and finish, and `make
+selftest-rsp` shows its netlist check failing on a bad input. `make
 top-layout` the top on those views (synthesis, scan, floorplan, pdn, place,
 cts, route, eco, reroute, trim, shift hold, patch, mend with its timing of
 every mode at SS, TT and FF, the boundary stage with flat timing of the
