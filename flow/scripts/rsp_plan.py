@@ -494,13 +494,25 @@ def write_edits(netlist, result, libs, dont_use, out, work):
         lines.append(f'lappend rsp_new_nets [rsp_net {tcl_word(name)}]')
         return name
 
-    # Mapped logic: internal nets of the mapped module get new nets
-    net_of = dict(local)
+    # Mapped logic: internal nets of the mapped module get new nets. Each
+    # register net that the logic reads does so through a buffer of its own
+    # beside the register, so that the register's net takes one new load
+    # (run R17: reset_n_reg's QN with 13 new loads was 7.6 ps over the slew
+    # limit at SS).
+    net_of = {}
     constant_cells = {}
 
     def resolve(net, anchor):
         if net in net_of:
             return net_of[net]
+        if net in local:
+            register_net = local[net]
+            buffered = new_net('state')
+            driver = netlist.driver[register_net][0]
+            lines.append(f'lappend rsp_new_cells [rsp_cell BUFx4f_ASAP7_75t_R {tcl_word(buffered + "_buf")} '
+                         f'[list A {tcl_word(register_net)} Y {tcl_word(buffered)}] {tcl_word(driver)}]')
+            net_of[net] = buffered
+            return buffered
         if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
             key = net[-1]
             if key not in constant_cells:
