@@ -1,5 +1,5 @@
 =====================================================================
-Response port ECO in the partition, runs R16r and R17
+Response port ECO in the partition, runs R16r, R17 and R17b
 =====================================================================
 
 1 The stage
@@ -116,11 +116,60 @@ as long as R14's.
 
 The rsp stage then read the same port figures as R16r before its edits,
 and its planner gave the same figures: 6 gates, 813 gated registers, 7
-select points, 5 state nets, 51 mapped cells, 63 cells added and 11
+select points, 5 register nets, 51 mapped cells, 63 cells added and 11
 removed; its check read ``819 functions equal; 6 enables, 813 gated
 registers, 0 other endpoints; the ready input reaches 0 gated data pins``
 and passed. The 63 cells were placed with a largest move of 3.5 um, and 82
-nets were routed again. When this record was written the stage was in its
-detailed route; its timing after the edits, the finish stage, the views,
-the GDS, ``make selftest-rsp`` and the sign-off run are not given here, and
-no top has been laid out on this partition.
+nets were routed again. The stage's figures (``reports/rsp_summary.txt``
+and ``finish_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before the edits
+     - After the edits and route
+   * - Setup SS; hold SS and FF (ps)
+     - +1.6; +16.6, +1.0
+     - +1.6; +16.3, +0.8
+   * - From ``rsp_ready``: setup SS and FF (ps)
+     - 18.72, 231.92
+     - 38.19, 279.79
+   * - From ``rsp_ready``: hold SS and FF (ps)
+     - 65.67, 18.28
+     - 64.05, 39.50
+   * - Router markers over the die
+     - 564 (the eco stage's)
+     - 662, 402, 361, 3 and 0 after iterations 0 to 4
+   * - Slew pins
+     - 0
+     - 13
+   * - Cells
+     - 42,342
+     - 42,394 (finish)
+
+The route took 3,668 s and rewired 241 other nets, and the stage 4,038 s;
+no flavour swap was needed. The finish stage (173 s) read the same timing,
+an insertion delay of 323.2 ps and skew of 91.3 ps at SS; the GDS and the
+three views were written, and ``make selftest-rsp`` failed its bad input
+as expected (``check: enable of _53499_ differs for _00003_=0, ...``).
+
+The 13 slew pins are inputs of new cells on the net of ``reset_n_reg``'s
+QN, which took 13 of them: 327.6 ps against the limit of 320 ps at SS
+(``finish_electrical.rpt``). The partition sign-off's electrical check
+would fail on them, so it was not run. Commit dc9cdb1 gives each register
+net that the mapped logic reads a BUFx4f of its own beside the register,
+so that a register's net gains one load; on R17's swap database the
+planner then adds 68 cells and removes 11, and its check passes on the
+same 819 functions. The enable paths from the registers had 39.6 to
+71.6 ps of setup slack at SS on R17's final database, which the buffers
+take a part of.
+
+4 Run R17b: the rsp stage again at commit dc9cdb1
+=================================================
+
+R17b runs the same command in R17's build at commit dc9cdb1, so the rsp
+stage, finish, GDS and views run again from R17's swap database. When this
+record was written it was in the rsp stage; no sign-off has been run on
+either layout, and no top has been laid out on this partition.

@@ -43,7 +43,7 @@ run R6 in the partition second route record, runs R7 to R7h in the
 partition third route record, run R8 in the partition fourth route record, runs E9 to E10a in the
 comparator array record, run R9 in the partition fifth route record, runs R10a, E11, E12, R11, R12 and R12b in the partition sixth route record, runs R13 and R13b in the partition seventh route record,
 runs T1 to T9, L1, L2 and G1 in the top level first pass record, runs FP1
-to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, run TR2 in the record of the top on the signed-off partition's views, runs R13c and TR3 in the record of the top boundary trim, run R14 in the record of the macro pin stream, run TR4 in the record of the top on the mended partition stream, runs R15a and R15 in the record of the response port margins, runs R16r and R17 in the record of the response port ECO, and run R16 in this table alone. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
+to FP3 in the record of the centre region, and runs FP4 to FP10, EC1 and EC2 in the record of the top eco stage and trunks, run TR1 in the record of the first detailed route of the centre-region top, run TR2 in the record of the top on the signed-off partition's views, runs R13c and TR3 in the record of the top boundary trim, run R14 in the record of the macro pin stream, run TR4 in the record of the top on the mended partition stream, runs R15a and R15 in the record of the response port margins, runs R16r, R17 and R17b in the record of the response port ECO, and run R16 in this table alone. Timing is at SS in ``func`` with 5% OCV and 35 ps setup uncertainty,
 with ideal clocks up to placement and propagated clocks after the tree. Hold
 is the worse of SS and FF after the tree. Overflow is from a global route.
 R6, R7h, R8, R13, R14, T9, TR1, TR2 and TR3 have finished detailed routing, R13, R14, TR2 and TR3 with no marker left. The DRC column
@@ -576,15 +576,25 @@ database; earlier runs' areas were not kept.
      - not read
      - a working tree's scripts ahead of commit 762510d at 4 threads: 6 clock gates, 813 gated registers, 63 cells added and 11 removed, the planner's check passed; the run ended with its session in the second iteration; record of the response port ECO
    * - R17
-     - partition with the response port ECO, to the swap stage (rsp stage in its detailed route)
-     - +1.6 (swap)
+     - partition with the response port ECO, finished, GDS and views (not signed off)
+     - +1.6
      - 0.0
-     - +16.6 SS, +1.0 FF (swap)
+     - +16.3 SS, +0.8 FF
      - 0
-     - 0 after the route stage; 564 after the eco's route
-     - 42,342 (swap)
+     - 0 after the route stage; 564 after the eco's route; 0 after the rsp stage's route
+     - 42,394
      - not read
-     - PART_FINISH_FROM=7_rsp make part-final selftest-rsp THREADS=12 on a clean clone of commit ed2e44d, going on at e7c4ba5; every figure to the swap stage equals R14's; the rsp stage's planner made R16r's edits and its check passed; record of the response port ECO
+     - PART_FINISH_FROM=7_rsp make part-final selftest-rsp THREADS=12 on a clean clone of commit ed2e44d, going on at e7c4ba5; every figure to the swap stage equals R14's; rsp_ready setup 38.19 ps SS, hold 39.50 ps FF; 13 slew pins on reset_n_reg's QN net (327.6 ps against 320 ps); record of the response port ECO
+   * - R17b
+     - partition, R17's swap database, rsp stage again (running)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - commit dc9cdb1 (a buffer on each register net that the ECO's logic reads); record of the response port ECO
    * - TR1
      - top, routed, on early partition views
      - -114.4 extracted

@@ -132,8 +132,13 @@ Open:
   delay on the top's side meets both; the path from the core port to the
   clock gate enable, or the clocking of that gate, has to change. The
   partition's response port ECO stage changes that path (below, and
-  runs/part_rsp_eco.rst); no layout of either level built with it has
-  finished yet. Margins on `rsp_ready` in the partition's placement
+  runs/part_rsp_eco.rst): on run R17 (commit e7c4ba5) it took
+  `rsp_ready`'s setup slack at SS from 18.7 ps to 38.2 ps and its hold
+  slack at FF from 18.3 ps to 39.5 ps within the partition, and left 13
+  slew pins over the limit on a register net that its logic loads; the
+  stage now buffers each such net, which no finished run has tried yet.
+  No partition built with the stage has been signed off, and no top laid
+  out on one. Margins on `rsp_ready` in the partition's placement
   and tree stages (run R15, runs/part_rsp_margin.rst) left the partition
   23.0 ps short of its own setup budget at SS, with 12 slew pins over, so
   the flow keeps the budget in every stage.
