@@ -170,6 +170,11 @@ take a part of.
 =================================================
 
 R17b runs the same command in R17's build at commit dc9cdb1, so the rsp
-stage, finish, GDS and views run again from R17's swap database. When this
-record was written it was in the rsp stage; no sign-off has been run on
-either layout, and no top has been laid out on this partition.
+stage, finish, GDS and views run again from R17's swap database. Its
+planner added 68 cells (the five register net buffers among them) and
+removed 11, its check passed on the same 819 functions, the largest move
+was 3.5 um, and 87 nets were routed again; the first detailed route
+iteration left 738 markers over the die. When this record was written the
+route was in its second iteration: its timing, slew, finish, GDS and views
+are not given here, no sign-off has been run on either layout, and no top
+has been laid out on this partition.
